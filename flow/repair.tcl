@@ -81,7 +81,7 @@ if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_per
 # with routed parasitics, repair_design builds its buffer trees from global routes, which an incremental
 # session holds only for the nets changed so far (RSZ-0074), so it takes Steiner trees instead
 est::set_parasitics_src placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 
 # cells that kept their footprint are locked, so only new and resized cells move
 set locked {}

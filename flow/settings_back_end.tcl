@@ -56,8 +56,12 @@ set route_hold_passes 100
 set route_slack_limit 90
 
 # repair on the routed database, with extracted parasitics
-set repair_setup_margin 5
+# ps: run fourth-pass-repair read +7.3 ps here and -4.8 ps in sign-off after the reroute, on an input path
+set repair_setup_margin 15
 set repair_hold_margin 5
+# percent under the slew limit: the repair's Steiner estimates left 5 pins up to 4.5 ps over 320 ps
+# in sign-off (run fourth-pass-repair)
+set repair_slew_margin 10
 
 # fill
 # rows take the filler of their own threshold voltage
