@@ -8,6 +8,7 @@ set repair_route_threads 8
 set repair_spef $build_dir/routed.repair.spef
 set repair_setup_moves vt_swap,sizeup
 set repair_setup_passes 10
+set repair_hold_calls 3
 # share of instances, checked after repair
 set repair_slvt_limit 0.35
 
@@ -74,9 +75,14 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes $repair_setup_passes \
   -sequence $repair_setup_moves -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $route_hold_buffers \
-  -max_passes $route_hold_passes} message]} {
-  puts "hold repair stopped: $message"
+# The hold repair can stop with endpoints left (RSZ-0064). In run fifth-pass it left one scan input at
+# -6.6 ps at FF, and a second call fixed it with two buffers.
+for {set call 0} {$call < $repair_hold_calls} {incr call} {
+  if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $route_hold_buffers \
+    -max_passes $route_hold_passes} message]} {
+    puts "hold repair stopped: $message"
+  }
+  if {[sta::worst_slack_cmd min] >= 0} break
 }
 # with routed parasitics, repair_design builds its buffer trees from global routes, which an incremental
 # session holds only for the nets changed so far (RSZ-0074), so it takes Steiner trees instead
