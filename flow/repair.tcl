@@ -35,6 +35,13 @@ if {[info exists ::env(REPAIR_EXTRACT)]} {
   exit
 }
 
+# The port budgets refer to the register nearest the mean clock arrival, which the SDC picks with the
+# parasitics loaded when it is read. Sign-off reads its SPEF first; with the SDC first the flow picked
+# another register, 13.6 ps away, and passed input paths that sign-off failed (run fifth-pass). The SPEF
+# is read again after the SDC, whose port loads it would otherwise miss.
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $repair_spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_flow
 set_dont_use $dont_use
