@@ -12,20 +12,23 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`,
 `doc/interface.rst` (ports, registers and behaviour) and
 `doc/design_review.rst`.
 
-![routed layout](runs/pictures/2026-12-26-fourth-pass-repair.png)
+![routed layout](runs/pictures/2026-12-26-fifth-pass.png)
 
-The picture is the routed and filled layout of run `fourth-pass-repair`
-(RTL b7ac170; clock tree and routing of the flow of commit c49c33c,
-repair, final and GDS stages of commit 92126cd): the macro columns at the
+The picture is the routed and filled layout of run `fifth-pass` (RTL
+b7ac170; the trunk clock tree and routing of the flow of commit 9a9f301,
+repair, final and GDS stages of commit 1e0a8b3): the macro columns at the
 west and east edges and back to back in the centre, the two logic
 channels between them, and the north band.
 The full sign-off ran on that layout; it is **not signed off**.
-Its routing and static IR drop checks were run again alone on the same
-database after the full run was stopped, and passed.
-The figures below come from that run unless the row names another.
-The flow at the head of the repository builds a different clock tree
-(the trunk of commit 9a9f301), which has been taken through the tree and
-its timing repair (run `trunk-tree`) but not yet routed.
+Setup is met and slew passes at every corner, and hold misses by 7.0 to
+12.9 ps at 19 endpoints or fewer per corner.
+The clock, routing, IR drop, SDC, constraint and exception checks of that
+sign-off had not finished when this was written, and their rows name run
+`fourth-pass-repair`, whose sign-off passed them on the previous tree.
+The figures below come from run `fifth-pass` unless the row names
+another.
+The flow at the head of the repository adds three changes to the repair
+stage for the hold misses; they have not yet been run to the end.
 
 ## RTL freeze
 
@@ -50,54 +53,55 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | -4.8 ps at one endpoint, an input path from `snoop_addr[1]` to a port register clocked 94 ps before the budget's reference register (sign-off, extracted) | fourth-pass-repair |
-| hold, functional | 0 ps | +1.4 ps at SS, +6.1 ps at TT, +0.7 ps at FF (sign-off) | fourth-pass-repair |
-| hold in shift mode | 0 ps | +1.4 ps at SS, +0.7 ps at FF; setup +3.9 ns | fourth-pass-repair |
-| slew, capacitance | Liberty and SDC limits | 5 pins over 320 ps at SS (worst 324.5 ps, a scan input in bank 2); none at TT or FF; capacitance passes | fourth-pass-repair |
-| macro clock lead at FF | at least 30 ps | 27.3 to 61.0 ps (placement parasitics, after the tree); 43.2 to 85.8 ps on the trunk tree of run `trunk-tree` | fourth-pass, trunk-tree |
+| clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | +9.1 ps (sign-off, extracted); met at TT and FF | fifth-pass |
+| hold, functional | 0 ps | -7.0 ps at SS (19 endpoints, input paths), -10.9 ps at TT (2), -12.9 ps at FF (4, scan paths) | fifth-pass |
+| hold in shift mode | 0 ps | the same endpoints and figures as in mode func; setup met | fifth-pass |
+| slew, capacitance | Liberty and SDC limits | pass at every corner (worst 290 ps at SS against 320 ps) | fifth-pass |
+| macro clock lead at FF | at least 30 ps | 43.2 to 85.8 ps (placement parasitics, after the tree and its repair), no hold buffer before a macro pin | trunk-tree |
 | snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, 6db06e2 |
 | update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, 6db06e2 |
 | snoop latency, uncontended | at most 7 cycles | 6 | bench `latency`, 6db06e2 |
-| instances | about 50,000 (ceiling 100,000) | 97,600 synthesised, macros included | fourth-pass-repair |
-| SLVT share | at most 35% | 5 cells of the routed instances | fourth-pass-repair |
-| outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.40:1, 53.6% routed | fourth-pass-repair |
-| equivalence, RTL, structure, crossings | sign-off | pass | fourth-pass-repair |
-| SDC, constrained, exceptions, corners, parasitics | sign-off | pass | fourth-pass-repair |
-| clock pin slew at TT, port skew | 60 ps; 62.5 ps from the mean | pass (sign-off, 17 of 17 items) | fourth-pass-repair |
-| placement, grid, macros, LVS | sign-off | pass | fourth-pass-repair |
-| routing | no marker, open or short | pass: 0 rule violations, 0 of 116,219 signal nets open, 0 shorts | fourth-pass-repair |
-| DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | fourth-pass-repair |
-| gate-level bench | every run on both netlists | pass, 18 of 18 | fourth-pass-repair |
+| instances | about 50,000 (ceiling 100,000) | 97,600 synthesised, 112,358 routed, macros included | fifth-pass |
+| SLVT share | at most 35% | 7 of 112,358 instances | fifth-pass |
+| outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.40:1, 53.4% routed | fifth-pass |
+| equivalence, RTL, structure, crossings | sign-off | pass | fifth-pass |
+| SDC, constrained, exceptions | sign-off | pass; not finished on fifth-pass when this was written | fourth-pass-repair |
+| corners, parasitics | sign-off | pass | fifth-pass |
+| clock pin slew at TT, port skew | 60 ps; 62.5 ps from the mean | pass (sign-off, 17 of 17 items); not finished on fifth-pass when this was written | fourth-pass-repair |
+| placement, grid, macros, LVS | sign-off | pass | fifth-pass |
+| routing | no marker, open or short | pass: 0 rule violations, 0 of 116,219 signal nets open, 0 shorts; not finished on fifth-pass when this was written | fourth-pass-repair |
+| DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | fifth-pass |
+| gate-level bench | every run on both netlists | pass, 18 of 18 | fifth-pass |
 | coverage | 90% of lines and branches | 100% and 98.68% | bench, b7ac170 |
 | mutants | 26 of 30, 14 of 20 in control | 29, 19 | bench, b7ac170 |
-| unknown control outputs after reset | none | none on the RTL or the routed netlist | third-pass |
-| scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | fourth-pass-repair |
-| idle power | at most 15% of workload cells | 17.65%: idle 3.80 mW (cells 2.26, of which the clock network 2.00; macros 1.55) against 21.55 mW of workload cells, TT, extracted | fourth-pass-repair |
+| unknown control outputs after reset | none | none on the RTL or the routed netlist | fifth-pass |
+| scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | fifth-pass |
+| idle power | at most 15% of workload cells | 16.36%: idle 3.44 mW (cells 1.90, of which the clk tree ahead of the gates 1.78; macros 1.55) against 21.04 mW of workload cells, TT, extracted | fifth-pass |
 | power, sign-off | reported | 73.7 mW on the workload at TT, macros at 3 mW each | second-pass |
-| static IR drop | at most 2.5% per rail | pass: 1.08% VDD, 0.61% VSS (fed over the M9 pins) | fourth-pass-repair |
+| static IR drop | at most 2.5% per rail | pass: 1.08% VDD, 0.61% VSS (fed over the M9 pins); not finished on fifth-pass when this was written | fourth-pass-repair |
 
 ## Open
 
 - Not signed off. The misses stand in `signoff/pending` with their
-  figures and causes; the run records `runs/2026-12-26-fourth-pass-repair.rst`
-  and `runs/2026-12-26-trunk-tree.rst` give the fixes that follow.
-- Setup misses by 4.8 ps at one endpoint, an input port path into a port
-  register of the ingress that its gated branch clocks 94 ps before the
-  register that the input budget refers to.
-- Slew: 5 pins over the 320 ps limit at SS, worst 324.5 ps.
-- Idle power 17.65% against 15%, of which the clock network draws
-  2.00 mW of 3.80 mW.
-- The layout above carries the tree of the flow of c49c33c, whose check,
-  capture and write subtrees of banks 2 and 3 end up to 107 ps after the
-  median, and bank 0's macros lead its registers by 27.3 ps at FF
-  against 30 ps (placement parasitics; 400 hold buffers before macro
-  pins). The trunk tree of 9a9f301 (run `trunk-tree`) ends every branch
-  within 35 ps of the median with 360 balance buffers instead of 752,
-  leads every bank's registers by at least 43.2 ps with no hold buffer
-  before a macro pin, and needed 4,513 hold buffers after the tree
-  instead of 7,987; it adds about 43 ps of insertion delay at FF. Its
-  routing (run `fifth-pass`) had started but not finished when this was
-  written, and its idle power is not yet measured.
+  figures and causes; the run records `runs/2026-12-26-fifth-pass.rst`
+  and `runs/2026-12-26-delay-cell-trial.rst` give the fixes that follow.
+- Hold misses by 7.0 ps at SS on input paths into the pending unit and by
+  up to 12.9 ps at TT and FF on two scan paths into bank 1. The repair
+  stage now reads its SPEF before the SDC (the port budgets' reference
+  register), calls the hold repair again while misses remain, and holds
+  a 15 ps margin against the reroute that follows it; a repair of run
+  `fifth-pass`'s routed database with these changes had started but not
+  finished when this was written. The repair covers SS and FF only,
+  while sign-off also checks hold at TT.
+- Idle power 16.36% against 15% (run `fifth-pass`). The clk tree ahead of
+  the clock gates draws 1.78 mW of the 3.44 mW, 0.98 mW of it in the
+  tree builder's buffers that feed 219 gates and 167 free registers over
+  the whole core; 0.29 mW has to go. Balance chains of the kit's delay
+  cell saved about 0.18 mW but made hold worse (run
+  `delay-cell-trial`), and were not adopted.
+- The clock, routing, IR drop, SDC, constraint and exception checks and
+  the record of the sign-off of run `fifth-pass` had not finished when
+  this was written.
 - The macro taps of banks 0 and 3 climb to the port on the trunk tree,
   and two BUFx2 at the port then delay every register; the climb keeps
   the last tap rather than the best one seen.
@@ -107,8 +111,9 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   `clk` cycles, a margin hazard against a 5 ns `hclk` that zero-delay
   simulation can't show.
 - `make signoff` has not run from a clean checkout since the first pass;
-  run `fourth-pass-repair` reused the tree and route checkpoints of run
-  `fourth-pass` (`make -o`).
+  runs `fourth-pass-repair` and `fifth-pass` reused earlier checkpoints
+  (`make -o`), and the detailed route of run `fifth-pass` was run again
+  alone from its global-route checkpoint after the first was stopped.
 - The synthesised design has about twice the planned instance count.
 - CI takes 25 to 55 minutes from a clean clone with an empty HOME, mostly
   global placement, against an aim of 20 minutes: 25 m 16 s for 7e5a392
