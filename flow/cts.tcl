@@ -892,6 +892,7 @@ foreach bank $banks {
   [$buffer findITerm Y] connect $tapped
   $buffer setPlacementStatus PLACED
   set tap [[[$block findInst $bank.u_gate_capture.u_cell] findITerm CLK] getNet]
+  set best {}
   while 1 {
     set input [$buffer findITerm A]
     $input disconnect
@@ -903,9 +904,23 @@ foreach bank $banks {
     estimate_parasitics -placement
     set lead [lindex [sram_clock_lead $bank $hold_corner] 0]
     puts [format "%s: sram gate on %s, lead %.1f ps at %s" $bank [$tap getName] $lead $hold_corner]
+    if {![llength $best] || $lead > [lindex $best 0]} {
+      set best [list $lead $tap [$buffer getLocation]]
+    }
     if {$lead >= $sram_clock_lead} break
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set tap [[[$driver getInst] findITerm A] getNet]
+  }
+
+  # higher up the wire to the gate grows faster than the lead, so a climb that misses the target goes
+  # back to the tap where the lead was largest
+  lassign $best lead tap location
+  if {[[[$buffer findITerm A] getNet] getName] ne [$tap getName]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    $buffer setLocation {*}$location
+    estimate_parasitics -placement
+    puts [format "%s: sram gate back on %s, lead %.1f ps at %s" $bank [$tap getName] $lead $hold_corner]
   }
 
   # a tree buffer that drove the sram gate alone is left without load
