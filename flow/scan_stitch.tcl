@@ -70,6 +70,41 @@ foreach clock [dict keys $flops] {
   }
 }
 
+# the clock gate of a flop, or the flop itself where its clock comes from the port
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return [$inst getName]
+}
+
+# Neighbours on a chain under different clock gates see the skew between the gates' subtrees in shift,
+# and such pairs took most of the hold buffers on scan inputs (run fifth-pass-repair). The flops of one
+# gate therefore follow each other, in the order of their mean place along the serpentine.
+proc by_clock_group {ordered} {
+  set groups {}
+  set position 0
+  foreach inst $ordered {
+    dict lappend groups [clock_group $inst] [list $position $inst]
+    incr position
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    lappend keyed [list $mean [lmap member $members {lindex $member 1}]]
+  }
+  return [concat {*}[lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]]
+}
+
 # a serpentine over rings around the ports, out along the half of a group on the side of the scan input
 # and back along the other half
 proc out_and_back {flops input_south} {
@@ -88,7 +123,7 @@ proc out_and_back {flops input_south} {
       set ring [expr {int($distance / $strip)}]
       lappend keyed [list $ring [expr {$ring % 2 ? -$bearing : $bearing}] $inst]
     }
-    lappend ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+    lappend ordered [by_clock_group [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]]
   }
   return [list [lindex $ordered 0] [lreverse [lindex $ordered 1]]]
 }
