@@ -72,8 +72,10 @@ proc footprint {inst} {
 }
 
 set before_cells {}
+set before_places {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [footprint $inst]
+  dict set before_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # slew, then setup by threshold voltage and size in place, then hold by buffers
@@ -133,17 +135,39 @@ if {$share >= $repair_slvt_limit} {
 }
 report_repair after
 
-# Every net is routed again on its guides: the old ones where its pins stayed, new ones where they changed.
-# With the untouched nets' wires kept, the router ripped some of them up near new cells and then stopped
-# on a pin that had no access point (DRT-1231), since it computes access only for the nets that it routes.
+# Only the nets of new, resized or moved cells and new nets lose their wires. The others keep both
+# wires and guides, so the router has access points for every pin and can rip up a kept net that a new
+# cell lands on. Clearing the kept nets' guides stalled the router on shorts (run fourth-pass), and
+# routing only those near new cells stopped it on a kept pin without access (run fourth-pass-repair).
+# Rerouting every net moved a scan path by 18 ps of hold and setup by 13.7 ps (run fifth-pass-repair).
 global_route -end_incremental -guide_file $build_dir/repair.guide
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [footprint $inst] &&
+      [dict get $before_places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
 }
-puts "nets routed again: $rerouted"
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    dict set touched [$net getName] $net
+  } elseif {![dict exists $touched [$net getName]]} {
+    incr kept
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: [dict size $touched], nets kept: $kept"
 
 set_thread_count $repair_route_threads
 detailed_route -output_drc $report_dir/repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
@@ -156,3 +180,12 @@ if {$violations} {
 }
 write_db $build_dir/repaired.odb
 write_def $build_dir/repaired.def
+
+# timing after the reroute, against the figures above, gives the drift that the margins must cover
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/repaired.spef
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $build_dir/repaired.spef
+}
+report_repair routed
