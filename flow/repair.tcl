@@ -72,10 +72,8 @@ proc footprint {inst} {
 }
 
 set before_cells {}
-set before_places {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [footprint $inst]
-  dict set before_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # slew, then setup by threshold voltage and size in place, then hold by buffers
@@ -135,39 +133,24 @@ if {$share >= $repair_slvt_limit} {
 }
 report_repair after
 
-# Only the nets of new, resized or moved cells and new nets lose their wires. The others keep both
-# wires and guides, so the router has access points for every pin and can rip up a kept net that a new
-# cell lands on. Clearing the kept nets' guides stalled the router on shorts (run fourth-pass), and
-# routing only those near new cells stopped it on a kept pin without access (run fourth-pass-repair).
-# Rerouting every net moved a scan path by 18 ps of hold and setup by 13.7 ps (run fifth-pass-repair).
+# Every net is routed again on its guides: the old ones where its pins stayed, new ones where they changed.
+# Three ways of routing only the changed nets failed. With the kept nets' guides cleared the router
+# stalled on shorts (run fourth-pass); rerouting also the kept nets near new cells, and keeping both
+# wires and guides of every other net (run sixth-pass-repair), each stopped on a kept pin without access
+# (DRT-1231).
 global_route -end_incremental -guide_file $build_dir/repair.guide
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [footprint $inst] &&
-      [dict get $before_places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set kept 0
+set changed 0
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[$net getWire] eq "NULL"} {
-    dict set touched [$net getName] $net
-  } elseif {![dict exists $touched [$net getName]]} {
-    incr kept
+    incr changed
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets routed again: [dict size $touched], nets kept: $kept"
+puts "nets changed by the repair: $changed, kept nets routed again: $rerouted"
 
 set_thread_count $repair_route_threads
 detailed_route -output_drc $report_dir/repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
