@@ -83,6 +83,105 @@ foreach {side orientations halo} [list \
 }
 
 pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
+
+# The generator ends every m8 strap at the last m9 strap of its net, so each macro column and each channel
+# was a grid of its own below the north band, fed only along its m9 straps. Bumps at 50 um that missed a
+# column on one rail then left 11% drop on VDD and 15.5% on VSS at its bottom macro (run ir-sources). The
+# macro straps are carried to the edges of their column, so two abutting columns share them, and across
+# the halo to the first channel strap of their net where no m8 of the other net lies in the way.
+set m8 [[ord::get_db_tech] findLayer M8]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set halo [ord::microns_to_dbu $macro_halo]
+set clearance [ord::microns_to_dbu 0.2]
+set overlap [ord::microns_to_dbu 0.5]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set other [$block findNet [expr {$name eq "VDD" ? "VSS" : "VDD"}]]
+  set wire [lindex [$net getSWires] 0]
+  set straps {}
+  set template NULL
+  set stripes {}
+  foreach box [$wire getWires] {
+    if {[$box isVia]} {
+      if {$template eq "NULL" && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M8"} {
+        set template [$box getBlockVia]
+      }
+      continue
+    }
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M9" && [$box getDY] > [ord::microns_to_dbu 100]} {
+      lappend straps [list [$box xMin] [$box xMax]]
+    } elseif {$layer eq "M8"} {
+      lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set blocked {}
+  foreach box [[lindex [$other getSWires] 0] getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  set bridged 0
+  foreach stripe $stripes {
+    lassign $stripe x1 y1 x2 y2
+    set centre [expr {($x1 + $x2) / 2}]
+    foreach macro $macros {
+      if {$centre < [$macro xMin] || $centre > [$macro xMax] || $y1 < [$macro yMin] || $y2 > [$macro yMax]} continue
+      foreach side {left right} {
+        set edge [expr {$side eq "left" ? [$macro xMin] : [$macro xMax]}]
+        set sign [expr {$side eq "left" ? -1 : 1}]
+        set end [expr {$side eq "left" ? $x1 : $x2}]
+        set neighbour 0
+        foreach next $macros {
+          if {abs(($side eq "left" ? [$next xMax] : [$next xMin]) - $edge) < 10 && [$next yMin] == [$macro yMin]} {
+            set neighbour 1
+          }
+        }
+        set reach [expr {$edge + $sign * ($neighbour ? $overlap : 0)}]
+        set via_x {}
+        if {!$neighbour} {
+          # nearest strap of the net past the halo
+          set best {}
+          foreach strap $straps {
+            lassign $strap s1 s2
+            set near [expr {$side eq "left" ? $edge - $s2 : $s1 - $edge}]
+            if {$near >= $halo && $near < [ord::microns_to_dbu 6] && (![llength $best] || $near < [lindex $best 0])} {
+              set best [list $near $s1 $s2]
+            }
+          }
+          if {[llength $best]} {
+            lassign $best near s1 s2
+            set far [expr {$side eq "left" ? $s1 : $s2}]
+            set free 1
+            foreach box $blocked {
+              lassign $box b1 c1 b2 c2
+              if {$c2 + $clearance > $y1 && $c1 - $clearance < $y2 &&
+                  $b2 > min($far, $edge) && $b1 < max($far, $edge)} {
+                set free 0
+                break
+              }
+            }
+            if {$free} {
+              set reach $far
+              set via_x [expr {($s1 + $s2) / 2}]
+            }
+          }
+        }
+        if {$sign * ($reach - $end) > 0} {
+          odb::dbSBox_create $wire $m8 [expr {min($reach, $end)}] $y1 [expr {max($reach, $end)}] $y2 STRIPE
+          incr joined
+        }
+        if {$via_x ne "" && $template ne "NULL"} {
+          odb::dbSBox_create $wire $template $via_x [expr {($y1 + $y2) / 2}] STRIPE
+          incr bridged
+        }
+      }
+      break
+    }
+  }
+  puts "$name: $joined m8 straps carried to their column edges, $bridged joined to a channel strap"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build_dir/pdn.odb
