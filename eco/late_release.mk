@@ -4,9 +4,11 @@ LATE_KIT_FILES := $(LATE_KIT)/rcx_patterns.rules $(LATE_KIT)/setRC.tcl $(LATE_KI
   $(wildcard $(LATE_KIT)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*)
 NETLIST ?= $(BUILD_DIR)/final.v
 DEF ?= $(BUILD_DIR)/final.def
+ODB ?= $(BUILD_DIR)/final.odb
+LATE_RC_OUT ?= $(BUILD_DIR)/late_rc_timing
 LATE_CORNERS = SS FF TT
 
-.PHONY: late-release banned-cell-check banned-cell-check-bad-input
+.PHONY: late-release banned-cell-check banned-cell-check-bad-input late-rc-timing
 
 # release
 late-release: $(LATE_RELEASE)/banned.txt
@@ -50,3 +52,24 @@ banned-cell-check-bad-input: $(LATE_RELEASE)/banned.txt
 	  tail -1 $(CHECKS_OUT)/bad/banned_link_$$corner.log >> $(CHECKS_OUT)/bad/banned.txt; \
 	done
 	tail -n 4 $(CHECKS_OUT)/bad/banned.txt
+
+# Timing of a routed database with the kit's extraction and with the release's. Each extraction and each
+# corner runs in a session of its own: with both corners in one session the port budgets took another
+# register, and hold at SS read 14.2 ps on the final database of run fifth-pass-repair against sign-off's
+# 12.6 ps.
+late_rc_session = RC=$(1) ODB=$(ODB) OUT=$(LATE_RC_OUT) LATE_RELEASE=$(LATE_RELEASE) $(2) \
+  /usr/bin/time -f "$(1) $(3): %e s, %M KB peak" -a -o $(LATE_RC_OUT)/runtime.txt \
+  nice -n 10 openroad -no_init -exit -threads 3 eco/late_rc_timing.tcl > $(LATE_RC_OUT)/$(1).$(3).log 2>&1 || \
+  { tail -20 $(LATE_RC_OUT)/$(1).$(3).log; exit 1; }
+
+late-rc-timing: $(LATE_RELEASE)/banned.txt
+	test -r $(ODB) || (echo "cannot read ODB=$(ODB)"; exit 1)
+	mkdir -p $(LATE_RC_OUT)
+	for rc in kit late; do \
+	  $(call late_rc_session,$$rc,EXTRACT=1 CORNER=SS,extract); \
+	  for corner in SS FF; do \
+	    $(call late_rc_session,$$rc,CORNER=$$corner,$$corner); \
+	  done; \
+	done
+	$(PYTHON) eco/late_rc_compare.py $(LATE_RC_OUT) SS FF > $(LATE_RC_OUT)/compare.txt || (cat $(LATE_RC_OUT)/compare.txt; exit 1)
+	cat $(LATE_RC_OUT)/compare.txt
