@@ -9,3 +9,4 @@ Snoop filter
    design_review
    models
    integration
+   eco
