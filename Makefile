@@ -227,3 +227,4 @@ signoff: gds views $(BUILD_DIR)/reports/final.png
 	exit $$status
 
 include scripts/unit_cells.mk
+include eco/late_release.mk
