@@ -2,7 +2,8 @@
 """Feed points of the tile's supply bumps on the block's M9 straps, as power.sources for sign-off.
 
 Each rail has its own bump lattice at the given pitch, VSS offset from VDD by half a pitch in both
-directions. A bump lands on the nearest M9 strap of its rail, at the bump's height.
+directions. Every bump centred inside the block lands on the nearest M9 strap of its rail, at the
+bump's height.
 """
 import argparse
 import re
@@ -11,7 +12,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file", nargs="?", default="build/snoop_filter/final.def")
 parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
-parser.add_argument("--first", type=float, default=25.0, help="first VDD bump from the die's lower left corner, um")
+parser.add_argument("--first", type=float, default=25.0, help="VDD bump nearest the die's lower left corner, um from it in x and y")
 parser.add_argument("--layer", default="M9")
 args = parser.parse_args()
 
@@ -57,19 +58,20 @@ die_width = (die[2] - die[0]) / units
 die_height = (die[3] - die[1]) / units
 offsets = {"VDD": args.first, "VSS": args.first + args.pitch / 2}
 
-print(f"# {args.pitch:g} um per rail, first VDD bump at ({args.first:g}, {args.first:g}) um, "
+
+def lattice(offset, length):
+    position = offset % args.pitch
+    while position < length:
+        yield position
+        position += args.pitch
+
+
+print(f"# {args.pitch:g} um per rail, a VDD bump at ({args.first:g}, {args.first:g}) um, "
       f"VSS offset by {args.pitch / 2:g} um in x and y")
 for name, offset in offsets.items():
-    columns = []
-    x = offset
-    while x < die_width:
-        columns.append(x)
-        x += args.pitch
-    rows = []
-    y = offset
-    while y < die_height:
-        rows.append(y)
-        y += args.pitch
+    # a bump centred on the outline is left to the neighbour
+    columns = [x for x in lattice(offset, die_width) if x > 0]
+    rows = [y for y in lattice(offset, die_height) if y > 0]
 
     lines = []
     for bump_x in columns:
