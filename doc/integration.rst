@@ -101,16 +101,28 @@ and must be checked again.
 
 The grid is designed for a static drop of at most 2.5% of the supply on
 each rail with each macro drawing 3 mW.
-It does not meet that limit with this feed.
-Sign-off gives 11.06% on ``VDD`` and 15.54% on ``VSS`` (run
+On the grid of run ``fifth-pass-repair`` it did not meet that limit with
+this feed: sign-off gave 11.06% on ``VDD`` and 15.54% on ``VSS`` (run
 ``ir-sources``), at the bottom macro of bank 2 for ``VDD`` and of bank 0
-for ``VSS``.
+for ``VSS``, and 1.45% and 1.35% more than 25 um from those two columns.
 No ``VDD`` bump lands on the bank 2 column and no ``VSS`` bump on the
-bank 0 column, and the M8 straps over each macro column end at its outer
-M9 straps, so such a column draws that rail's current down its own M9
-straps from the north band, about 200 um away.
-More than 25 um from those two columns the worst drop in the same run is
-1.45% on ``VDD`` and 1.35% on ``VSS``.
+bank 0 column, and the M8 straps over each macro column ended at its outer
+M9 straps of their net, so such a column drew that rail's current down its
+own M9 straps from the north band, about 200 um away.
+
+Since commit 5cff946 the M8 straps over the macros run to the edges of
+their column, so the straps of banks 1 and 2 join at their seam, and the
+``VSS`` straps of the edge columns cross the halo to the first ``VSS``
+strap of the next channel.
+With this feed and 3 mW on every macro, an analysis of the power-grid
+database alone (run ``grid-join``) gives 1.39% on ``VDD`` and 1.52% on ``VSS``, against 16.1%
+and 21.9% before the change; the standard cells were not loaded in that
+analysis, and the sign-off figure on a full layout with this grid is still
+to come.
+The ``VDD`` straps of the edge columns still meet those of their channel
+only in the north band, so the bump map must put a ``VDD`` bump over each
+edge column (over bank 0 between x = 2 and 35 um, over bank 3 between
+x = 225 and 259 um) and one over banks 1 and 2; the placement above does.
 
 Protocol
 --------
