@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Cells that the late release bans, in a Verilog netlist and a DEF.
-
-The banned cells are read from the release's banned.txt. Every instance counts, clock tree, taps and
-fillers included.
-"""
+"""Cells that the late release bans, in a Verilog netlist and a DEF."""
 import argparse
 import collections
 import re

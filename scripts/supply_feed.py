@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points of the tile's supply bumps on the block's M9 straps, as power.sources for sign-off.
-
-Each rail has its own bump lattice at the given pitch, VSS offset from VDD by half a pitch in both
-directions. Every bump centred inside the block lands on the nearest M9 strap of its rail, at the
-bump's height.
-"""
+"""Feed points of the tile's supply bumps on the block's M9 straps, as power.sources for sign-off."""
 import argparse
 import re
 import sys
