@@ -226,3 +226,4 @@ signoff: gds views $(BUILD_DIR)/reports/final.png
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+include scripts/clock_report.mk
