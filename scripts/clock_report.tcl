@@ -24,6 +24,20 @@ if {[info exists ::env(CLOCK_REPORT_SDC)] && $::env(CLOCK_REPORT_SDC) ne ""} {
   set sdc $::env(CLOCK_REPORT_SDC)
 }
 
+# The kit's clock gates give only their fall arcs a condition on SE. With SE held at 1, as in scan shift,
+# this timer then drops the unconditional arc and every rise through the gate, so that no gated register
+# has a rising clock edge. SE of every gate is left unknown instead (STA-1521 for each), which keeps both
+# edges and leaves the rise delay as it is. The SDC then finds the mean clock arrival on the whole tree.
+set gate_test_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"]] {
+  if {[get_property $pin lib_pin_name] eq "SE"} {
+    lappend gate_test_pins $pin
+  }
+}
+if {[llength $gate_test_pins]} {
+  set_logic_dc $gate_test_pins
+}
+
 # The port budgets in the SDC refer to the register nearest the mean clock arrival, so the parasitics are
 # loaded before it is read, as in the repair stage and in sign-off. The SPEF is read again for the port
 # loads that the SDC sets.
@@ -77,32 +91,23 @@ proc insertion {pin transition} {
   return $found
 }
 
-# A clock pin whose cell passes the clock on (a clock gate) is no sink of the tree. A sink is timed on the
-# transition that opens or clocks it, which is a fall for the lockup latch.
+# Each register clock pin is timed on the transition that clocks or opens it, which is a fall for the
+# lockup latch. Clock gates are no registers here, so no sinks of the tree.
 set sinks {}
 set macro_pins {}
 set macro_count 0
 set unclocked 0
-set gates 0
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
   set transition ""
-  set gate 0
   set edges [$vertex out_edge_iterator]
   while {[$edges has_next]} {
     set edge [$edges next]
-    if {[$edge role] eq "combinational"} {
-      set gate 1
-    }
     if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
       set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
     }
   }
   $edges finish
-  if {$gate} {
-    incr gates
-    continue
-  }
   set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
   incr macro_count $macro
   if {$transition eq ""} {
@@ -218,7 +223,7 @@ proc port_registers {ports} {
 
 set format "%-6s %-24s %9s %8s %8s %8s %8s %8s"
 set lines [list "corner $corner, mode $mode: [file tail $::env(CLOCK_REPORT_ODB)], $sdc, [file tail $spef]" \
-  "clock gates left out: $gates, clock pins without a clock: $unclocked" "" \
+  "clock gates with SE left unknown: [llength $gate_test_pins], register clock pins without a clock: $unclocked" "" \
   [format $format clock group registers "min ps" "max ps" "mean ps" "skew ps" "off ps"]]
 proc line {clock group latencies {clock_mean ""}} {
   lassign [summary $latencies $clock_mean] count early late mean spread offset
