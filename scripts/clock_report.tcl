@@ -185,8 +185,8 @@ proc edges_of {ports} {
 }
 
 # Port registers: the capture registers of the timing checks on paths from the inputs, and the registers
-# that start the paths to outputs with an output delay, with no register between. Clock gates are no sinks
-# and drop out.
+# that start the paths to outputs with an output delay, with no register between. Clock gates and macros
+# are no sinks and drop out.
 proc port_registers {ports} {
   set inputs {}
   set outputs {}
@@ -273,7 +273,8 @@ foreach name $clock_names {
 
 lappend lines "" "min, max: early and late insertion delay from the clock port, derated as in the SDC" \
   "mean, skew: mean and spread of the midpoints between early and late" \
-  "off: largest distance of a midpoint from the mean of all registers of the clock"
+  "off: largest distance of a midpoint from the mean of all registers of the clock" \
+  "port registers: clock gates and macros that a port reaches are left out"
 
 set stream [open $::env(CLOCK_REPORT_OUT) w]
 puts $stream [join $lines \n]
