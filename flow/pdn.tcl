@@ -115,10 +115,13 @@ foreach name {VDD VSS} {
       lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  # m8 of the other net, by the micron rows that it covers
   set blocked {}
   foreach box [[lindex [$other getSWires] 0] getWires] {
     if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set row [expr {([$box yMin] - $clearance) / 1000}]} {$row <= ([$box yMax] + $clearance) / 1000} {incr row} {
+        dict lappend blocked $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
   set joined 0
@@ -154,7 +157,10 @@ foreach name {VDD VSS} {
             lassign $best near s1 s2
             set far [expr {$side eq "left" ? $s1 : $s2}]
             set free 1
-            foreach box $blocked {
+            set near_boxes [concat {*}[lmap row [lsort -unique [list [expr {$y1 / 1000}] [expr {$y2 / 1000}]]] {
+              expr {[dict exists $blocked $row] ? [dict get $blocked $row] : [continue]}
+            }]]
+            foreach box $near_boxes {
               lassign $box b1 c1 b2 c2
               if {$c2 + $clearance > $y1 && $c1 - $clearance < $y2 &&
                   $b2 > min($far, $edge) && $b1 < max($far, $edge)} {
