@@ -180,9 +180,13 @@ synth-ways8:
 # checks run on every landing
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/snoop_filter.toml
-.PHONY: ci ci-function ci-model ci-early model-test
+.PHONY: ci ci-function ci-model ci-early ci-floorplan-refusal model-test
 
-ci: ci-function ci-model ci-early
+# After placement the timing, the checks, the early sign-off and the refusal test each read only the placed
+# database, so they run side by side. At make -j 6 on 16 cores: 8 jobs for the function group and 4 threads
+# for the flow (flow/settings.tcl) until placement ends, then 4 each for the timing, the checks and the early
+# sign-off, and one each for the picture and the refusal test.
+ci: ci-function ci-model ci-place ci-early ci-floorplan-refusal
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
@@ -190,9 +194,11 @@ ci-function:
 model-test ci-model:
 	$(PYTHON) -m pytest -q tests
 
-# the floorplan check must also refuse a deliberately wrong settings file
-ci-early: ci-place
+ci-early: $(BUILD_DIR)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb -j 4
+
+# the floorplan check must also refuse a deliberately wrong settings file
+ci-floorplan-refusal: $(BUILD_DIR)/placed.def
 	! $(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/placed.def --settings tests/cases/check_floorplan_mirrored.tcl \
 	  > $(BUILD_DIR)/reports/floorplan_check_bad_input.txt
 	tail -1 $(BUILD_DIR)/reports/floorplan_check_bad_input.txt
