@@ -111,10 +111,17 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   `fifth-pass` was run again alone from its global-route checkpoint after
   the first was stopped.
 - The synthesised design has about twice the planned instance count.
-- CI takes 25 to 55 minutes from a clean clone with an empty HOME, mostly
-  global placement, against an aim of 20 minutes: 25 m 16 s for 7e5a392
-  alone on the machine, 54 m 43 s for c49c33c with a clock tree step
-  running beside it (both passed).
+- CI misses its aim of 20 minutes from a clean clone with an empty HOME.
+  Commit 7db4770 took 55 m 52 s and passed, run under `nice -n 10` on the
+  shared 15-core machine at a load average of 15.8 at the start and 11.2
+  at the end (7e5a392 took 25 m 16 s alone on the machine). The function
+  group (8 jobs, done after 11 minutes) ran beside synthesis, floorplan
+  and power grid (13.5 minutes together) and placement (36 m 11 s), and
+  the placed timing, placement checks, early sign-off and refusal test
+  then ran side by side in 6 m 8 s. In a timed run of the same placement,
+  25 of its 36 minutes went to the first timing-driven iteration of global
+  placement, which uses little more than one core, so the aim can't be
+  met without a change to the placement stage.
 
 ## Use
 
