@@ -20,7 +20,7 @@ define content_hash
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn place timing-place check-place ci-place synth-ways8 cts timing-cts route repair timing-route \
+.PHONY: synth floorplan pdn place timing-place check-place ci-place synth-ways8 cts timing-cts route repair closure timing-route \
   final gds views check-final signoff FORCE
 
 synth: $(BUILD_DIR)/synth.v
@@ -33,6 +33,7 @@ cts: $(BUILD_DIR)/cts.odb
 timing-cts: $(BUILD_DIR)/reports/cts.timing.txt
 route: $(BUILD_DIR)/routed.odb
 repair: $(BUILD_DIR)/repaired.odb
+closure: $(BUILD_DIR)/closed.odb
 timing-route: $(BUILD_DIR)/reports/routed.timing.txt
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -97,7 +98,14 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.hash
 	  (tail -20 $(BUILD_DIR)/logs/repair_extract.log; exit 1)
 	$(TIMED) $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/logs/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/repair.log; exit 1)
 
-$(BUILD_DIR)/final.hash: $(BUILD_DIR)/repaired.odb flow/final.tcl $(KIT) $(BACK_END) FORCE
+# threshold-voltage swaps for the last setup misses after the reroute, with the repair's extraction
+$(BUILD_DIR)/closure.hash: $(BUILD_DIR)/repaired.odb flow/closure.tcl constraints/func.sdc constraints/flow.sdc $(KIT) \
+  $(BACK_END) FORCE
+	$(content_hash)
+$(BUILD_DIR)/closed.odb: $(BUILD_DIR)/closure.hash
+	$(TIMED) $(OPENROAD) flow/closure.tcl > $(BUILD_DIR)/logs/closure.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/closure.log; exit 1)
+
+$(BUILD_DIR)/final.hash: $(BUILD_DIR)/closed.odb flow/final.tcl $(KIT) $(BACK_END) FORCE
 	$(content_hash)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash
 	$(TIMED) $(OPENROAD) flow/final.tcl > $(BUILD_DIR)/logs/final.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/final.log; exit 1)

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/kit.tcl
-read_db $build_dir/repaired.odb
+read_db $build_dir/closed.odb
 
 # every row filled, taps kept
 filler_placement $fill_masters
