@@ -57,6 +57,7 @@
       "+test=ecc",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2",
+      "+test=phases",
       "+test=ahb",
       "+test=backpressure"
     ]

@@ -471,6 +471,10 @@ fullsets        fills into full sets, the victim table, synonyms
 ecc             injected single and double errors, counters, log and scrub
 resets          each reset alone and together, at minimum length, in mid-transfer; run
                 twice, once from a random start state
+phases          ``rst_n`` at minimum length in each of the 32 cycles after a snoop that
+                finds an ECC error, with ``hclk`` at 5.012 ns and one of its edges just
+                before or half a cycle before the ``clk`` edge that first samples
+                ``rst_n`` low
 ahb             AHB-Lite protocol and register behaviour
 backpressure    ``command_ready`` and ``response_ready`` held low
 ==============  ======================================================================

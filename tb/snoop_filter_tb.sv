@@ -1095,6 +1095,29 @@ module snoop_filter_tb;
     hwdata <= data_beat >= 0 && beat_write[data_beat % BEATS] ? beat_data[data_beat % BEATS] : hnoise[2];
   end
 
+  // edge times for placing hclk against clk
+  longint clk_rise_ps = 0;
+  longint clk_step_ps = 0;
+  longint hclk_rise_ps = 0;
+  longint hclk_step_ps = 0;
+
+  // a real variable in between, since Verilator scales $realtime * 1000.0 from whole nanoseconds
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_step_ps = now_ps() - clk_rise_ps;
+    clk_rise_ps = now_ps();
+  end
+
+  always @(posedge hclk) begin
+    hclk_step_ps = now_ps() - hclk_rise_ps;
+    hclk_rise_ps = now_ps();
+  end
+
   // sequencing tasks
   task automatic tick(input int count);
     repeat (count) @(negedge clk);
@@ -3413,6 +3436,72 @@ module snoop_filter_tb;
     step_hresetn_config(0, 39);
   endtask
 
+  // negedges to wait, at least lead, so that the next clk edge comes low to high ps after an hclk edge
+  function automatic int edges_to_hclk_phase(input int lead, input longint low, input longint high);
+    longint since;
+    for (int count = lead; count < lead + 20000; count++) begin
+      since = (clk_rise_ps + clk_step_ps * (count + 1) - hclk_rise_ps) % hclk_step_ps;
+      if (since >= low && since <= high) return count;
+    end
+    fail($sformatf("bench: no clk edge %0d to %0d ps after an hclk edge", low, high));
+    return lead;
+  endfunction
+
+  task automatic record_at_hclk_phase(input int delay, input longint low, input longint high, output bit logged);
+    int position;
+    int wait_edges;
+    int count;
+    position = data_position(random_range(0, 44));
+    make_error_row(position);
+    wait_injected();
+    clear_counters();
+    tick(1);
+    wait_edges = edges_to_hclk_phase(delay, low, high);
+    tick(wait_edges - delay);
+    void'(push_snoop(absent_line(2, 25), 1'b0, MISS));
+    tick(delay);
+    pulse_rst_n(24);
+    wait_up();
+    htick(80);
+    count = 0;
+    check_record(position, $sformatf("rst_n %0d cycles after the snoop, hclk edge %0d to %0d ps before rst_n is sampled",
+                                     delay, low, high), count);
+    logged = count != 0;
+  endtask
+
+  // Whether a record crosses is settled in the clk domain when rst_n falls, so the hclk phase must not change
+  // it. The near phase leaves a request raised at the edge that first samples rst_n low, and dropped four clk
+  // cycles later, between two hclk edges.
+  task automatic step_rst_n_hclk_phase(input int first, input int last);
+    longint drift;
+    bit near_logged;
+    bit far_logged;
+    int logged;
+    int lost;
+    drift = hclk_step_ps % clk_step_ps;
+    if (drift < 2) fail($sformatf("bench: hclk period %0d ps leaves no room before a clk edge", hclk_step_ps));
+    logged = 0;
+    lost = 0;
+    for (int delay = first; delay <= last; delay++) begin
+      record_at_hclk_phase(delay, 1, drift - 1, near_logged);
+      record_at_hclk_phase(delay, hclk_step_ps / 2 - 300, hclk_step_ps / 2 + 300, far_logged);
+      if (near_logged != far_logged)
+        fail($sformatf("rst_n %0d cycles after the snoop: record %0s with an hclk edge just before rst_n is sampled, %0s half an hclk cycle before",
+                       delay, near_logged ? "logged" : "lost", far_logged ? "logged" : "lost"));
+      if (near_logged) logged = logged + 1;
+      else lost = lost + 1;
+    end
+    if (logged == 0 || lost == 0) fail($sformatf("bench: the rst_n sweep never reached the start of a record transfer (%0d logged, %0d lost)", logged, lost));
+    $display("rst_n over a record transfer at two hclk phases, hclk %0d ps: %0d of %0d records logged", hclk_step_ps, logged, logged + lost);
+  endtask
+
+  task automatic run_phases();
+    // 0.24% slow and no multiple of 10 ps, so the clk edges fall at every second picosecond of an hclk cycle in turn
+    hclk_period = 5.012;
+    startup();
+    step_rst_n_hclk_phase(0, 31);
+  endtask
+
   // ahb
   task automatic run_ahb();
     int beats [0:15];
@@ -3649,6 +3738,7 @@ module snoop_filter_tb;
     else if (test_name == "fullsets") run_fullsets();
     else if (test_name == "ecc") run_ecc();
     else if (test_name == "resets") run_resets();
+    else if (test_name == "phases") run_phases();
     else if (test_name == "ahb") run_ahb();
     else if (test_name == "backpressure") run_backpressure();
     else fail({"unknown test ", test_name});
