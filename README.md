@@ -72,7 +72,7 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | fifth-pass-repair |
 | gate-level bench | every run on both netlists | pass, 18 of 18 | fifth-pass-repair |
 | coverage | 90% of lines and branches | 100% and 98.68% | bench, b7ac170 |
-| mutants | 26 of 30, 14 of 20 in control | 29, 19 | bench, b7ac170 |
+| mutants | 26 of 30, 14 of 20 in control | 30, 19 | bench, b8f72cf (RTL b7ac170) |
 | unknown control outputs after reset | none | none on the RTL or the routed netlist | fifth-pass-repair |
 | scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | fifth-pass-repair |
 | idle power | at most 15% of workload cells | 16.13%: idle 3.45 mW (cells 1.90, macros 1.55) against 21.36 mW of workload cells, TT, extracted; the tree of run `sixth-pass` estimates 3.08 mW at the tree stage | fifth-pass-repair |
@@ -100,11 +100,14 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 - The macro taps of banks 0 and 3 climb to the port on the trunk tree,
   and two BUFx2 at the port then delay every register; the climb keeps
   the last tap rather than the best one seen.
-- Two mutants of the handshake's power-up flush survive: one can't be
-  seen at the ports (the acknowledge clears a request that powers up high
-  while `hresetn` is still low), the other shortens the flush to four
-  `clk` cycles, a margin hazard against a 5 ns `hclk` that zero-delay
-  simulation can't show.
+- One mutant of the handshake's power-up flush survives the mutants run
+  on commit b8f72cf: it can't be seen at the ports (the acknowledge clears
+  a request that powers up high while `hresetn` is still low).
+  The mutant that shortens the report crossing's flush to four `clk`
+  cycles is caught by bench run `phases`, which places an `hclk` edge just
+  before the edge that first samples `rst_n` low.
+  That run needs `hclk` slightly slower than 200 MHz (5.012 ns), while
+  Interface, "Clocks, resets and test", gives 200 MHz with no tolerance.
 - `make signoff` has not run from a clean checkout since the first pass;
   runs `fourth-pass-repair`, `fifth-pass` and `fifth-pass-repair` reused
   earlier checkpoints (`make -o`), and the detailed route of run
