@@ -112,9 +112,101 @@ The stage took 8,474 s, and detailed routing 5,196 s and 21.7 GB:
 
    38696 8185 6871 321 17 6 5 5 0   (violations after each iteration)
 
-Not yet run
------------
+Repair
+------
 
-The repair on the routed database had started at the time of writing;
-the final stages, the project's checks and sign-off have not run on this
-tree, so its idle power on the final layout is not known.
+The repair on the routed database ran with the stage of commit e44e441
+(the stage of 3773b90 with the drift report added), on 4 threads and 8 in
+detailed routing.
+It added 50 slew buffers, swapped 67 cells to SLVT for setup and added
+1,154 hold buffers by the tool's count:
+
+=================  =============  ==============  ================
+figure             before repair  after repair    after the reroute
+=================  =============  ==============  ================
+setup at SS        -22.4 ps       +1.5 ps         -1.3 ps
+hold at SS         -57.7 ps       +14.8 ps        +18.3 ps
+hold at FF         -19.1 ps       +18.6 ps        +9.6 ps
+slew violations    42             0               0
+=================  =============  ==============  ================
+
+The reroute moved hold at FF by 9.0 ps and setup by 2.8 ps; in run
+``fifth-pass-repair`` it had moved a scan path by 18 ps, so the hold
+margin of 20 ps stays.
+
+A first attempt routed again only the 18,219 nets that the repair had
+changed (every one of them had lost its wires) and kept the wires and
+guides of the other 100,650.
+The router computed access for every cell and stopped in its first
+iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_egress.g_bank\[0\].g_slot\[1\].entry\[35\]$_DFF_P_/SE does not have access point
+   Error: repair.tcl, 173 DRT-1231
+
+This is the third way of routing only the changed nets that has failed
+(runs ``fourth-pass`` and ``fourth-pass-repair``), so the stage routes
+every net again.
+The full reroute took 1 h 32 min and 23.9 GB at its peak, and the stage
+8,070 s:
+
+.. code-block:: text
+
+   40288 8524 7189 345 5 0   (violations after each iteration)
+
+Closure
+-------
+
+The closure stage of commit f658f1e read the repair's extraction of the
+rerouted layout, with the SDC between two reads of the SPEF as sign-off
+reads them, which gave +1.1 ps of setup where the repair's own report,
+with the SPEF read once after the SDC, gave -1.3 ps.
+Two threshold-voltage swaps took setup at SS to +11.5 ps; hold stayed at
++17.2 ps at SS and +9.6 ps at FF, and no footprint or wire changed.
+
+Idle power
+----------
+
+The power check passed on the final netlist made from the repaired
+database, before the closure stage:
+
+.. code-block:: text
+
+   workload standard-cell power 21.014 mW (sequential 7.035, combinational 8.906, clock 5.072; macros 14.952 mW not counted)
+   idle power 3.061 mW (cells 1.514, macros 1.547)
+   ratio 14.56% against 15%, 398973 pins annotated, 1094 open outputs propagated, parasitics extract
+   POWER PASS
+
+Idle cell power fell from 1.899 mW (run ``fifth-pass-repair``) to
+1.514 mW, close to the tree-stage estimate.
+
+Hold buffers
+------------
+
+The final netlist has 116,665 instances, of which 15,727 are hold
+buffers (run ``fifth-pass-repair``: 121,073 and 20,219), counted by
+``scripts/hold_buffers.py`` by the pins at the ends of their chains:
+
+=====================  ==================  ==========
+endpoint               fifth-pass-repair   sixth-pass
+=====================  ==================  ==========
+scan input (SI)        11,673              11,495
+data input (D)         6,747               1,968
+other logic            879                 1,281
+logic and SI           914                 980
+=====================  ==================  ==========
+
+Of the 14,600 neighbours on the scan chains, 6,092 sit under different
+clock gates, and 81% of those pairs needed hold buffers, against 46% of
+pairs under one gate on different leaves and 41% on one leaf.
+The scan stitch of commit 7e32b51 keeps the flops of one gate together,
+which cuts such pairs from 6,017 to 521 on the placement of run
+``fifth-pass``; it was not used in this run.
+
+Not run
+-------
+
+Sign-off was not run on this layout.
+Its grid is the one before commit 5cff946, so static IR drop with the
+bump feed would fail as in run ``ir-sources``.

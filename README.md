@@ -12,22 +12,31 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`,
 `doc/interface.rst` (ports, registers and behaviour) and
 `doc/design_review.rst`.
 
-![routed layout](runs/pictures/2026-12-26-fifth-pass-repair.png)
+![routed layout](runs/pictures/2026-12-27-sixth-pass.png)
 
-The picture is the routed and filled layout of run `fifth-pass-repair`
-(RTL b7ac170; the trunk clock tree and routing of the flow of commit
-9a9f301, then the repair, final and GDS stages of commit 3773b90): the
-macro columns at the west and east edges and back to back in the centre,
-the two logic channels between them, and the north band.
-The full sign-off ran on that layout; it is **not signed off**, because
-idle power is 16.13% of the workload's cell power against 15%.
-Setup and hold are met in both modes at every corner, and DRC, LVS,
-routing and IR drop pass.
-The figures below come from run `fifth-pass-repair` unless the row names
-another.
-The flow at the head of the repository builds a new clock tree for the
-idle limit (run `sixth-pass`), which has been taken through the tree and
-its repair but not yet to the end.
+The picture is the routed and filled layout of run `sixth-pass` (RTL
+b7ac170; placement of run `fourth-pass`, the clock tree of commit
+4094f85, the repair of commit e44e441 and the closure and final stages of
+commit f658f1e): the macro columns at the west and east edges and back to
+back in the centre, the two logic channels between them, and the north
+band.
+It passes the project's idle power check (14.56% against 15%), which run
+`fifth-pass-repair` missed, and its timing by the flow's own extraction
+is met (setup +11.5 ps at SS, hold +9.6 ps at FF).
+Sign-off has not run on it.
+
+The design is **not signed off**.
+The last full sign-off, on run `fifth-pass-repair`, passed every check
+but idle power.
+Since then the block's supply feed is given as bumps over its M9 straps,
+and with that feed static IR drop fails on the grid of both runs
+(11.06% on VDD, 15.54% on VSS, run `ir-sources`).
+The grid of commit 5cff946 joins the macro columns to their neighbours
+and gives 1.39% and 1.52% in a trial on the grid alone (run `grid-join`),
+but no full layout has been built on it yet.
+Each remaining miss stands in `signoff/pending` with its figure and cause.
+The figures below come from run `fifth-pass-repair` (sign-off) or
+`sixth-pass` (the flow and the project's checks) as each row says.
 
 ## RTL freeze
 
@@ -39,12 +48,14 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | measured at freeze | value |
 |---|---|
-| standard cells, synthesised | 12,363 um2 (97,588 cells) |
+| standard cells, synthesised | 12,856 um2 (97,588 cells, SS Liberty areas) |
 | macros | 33,516 um2 (12 of 33.25 x 84 um) |
-| cells and macros | 45,879 um2 |
+| cells and macros | 45,879 um2 in the synthesis report, which takes each macro at its Liberty area of 2,751.9 um2; 46,372 um2 with the macro footprints above |
 | core at 52% utilisation, with 3% for scan twins, taps and repair | 256.39 x 359.10 um, 92,070 um2, 1.40:1 |
 | die, with the 2.16 um margin | 260.71 x 363.42 um, 94,748 um2 |
 
+The outline was derived from the 45,879 um2 of the synthesis report, so
+it is about 1% tighter than the 52% it aimed at.
 The die area of 94,748 um2 is the outline to hold as a goal on
 `die_area_um2`.
 
@@ -53,15 +64,17 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | target | limit | measured | run |
 |---|---|---|---|
 | clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | +2.8 ps (sign-off, extracted); +191.4 ps at TT, +270.2 ps at FF | fifth-pass-repair |
+| | | +11.5 ps (the flow's extraction, after the closure stage) | sixth-pass |
 | hold, functional | 0 ps | +12.6 ps at SS, +19.4 ps at TT, +12.4 ps at FF | fifth-pass-repair |
+| | | +17.2 ps at SS, +9.6 ps at FF (the flow's extraction) | sixth-pass |
 | hold in shift mode | 0 ps | the same figures as in mode func; setup met | fifth-pass-repair |
 | slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | fifth-pass-repair |
 | macro clock lead at FF | at least 30 ps | 43.2 to 85.8 ps (placement parasitics, after the tree and its repair), no hold buffer before a macro pin | trunk-tree |
 | snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, 6db06e2 |
 | update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, 6db06e2 |
 | snoop latency, uncontended | at most 7 cycles | 6 | bench `latency`, 6db06e2 |
-| instances | about 98,000 synthesised at twelve ways, the size measured at RTL freeze (ceiling 100,000) | 97,600 synthesised (97,588 cells with 14,643 flip-flops, and 12 macros; by unit in the specification, Memories and sizing), 121,073 routed, macros included (about 8,660 hold buffers) | fifth-pass-repair |
-| SLVT share | at most 35% | 9 of 121,073 instances | fifth-pass-repair |
+| instances | about 98,000 synthesised at twelve ways, the size measured at RTL freeze (ceiling 100,000) | 97,600 synthesised (97,588 cells with 14,643 flip-flops, and 12 macros; by unit in the specification, Memories and sizing); 116,665 routed, macros included, of which 15,727 are hold buffers | sixth-pass |
+| SLVT share | at most 35% | 69 of 116,665 instances (flow report) | sixth-pass |
 | outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.40:1, 54.1% routed | fifth-pass-repair |
 | equivalence, RTL, structure, crossings | sign-off | pass | fifth-pass-repair |
 | SDC, constrained, exceptions | sign-off | pass | fifth-pass-repair |
@@ -75,31 +88,45 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | mutants | 26 of 30, 14 of 20 in control | 30, 19 | bench, b8f72cf (RTL b7ac170) |
 | unknown control outputs after reset | none | none on the RTL or the routed netlist | fifth-pass-repair |
 | scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | fifth-pass-repair |
-| idle power | at most 15% of workload cells | 16.13%: idle 3.45 mW (cells 1.90, macros 1.55) against 21.36 mW of workload cells, TT, extracted; the tree of run `sixth-pass` estimates 3.08 mW at the tree stage | fifth-pass-repair |
+| idle power | at most 15% of workload cells | pass, 14.56%: idle 3.061 mW (cells 1.514, macros 1.547) against 21.014 mW of workload cells, TT, extracted, on the final netlist before the closure stage; run `fifth-pass-repair` missed with 16.13% | sixth-pass |
 | power, sign-off | reported | 73.7 mW on the workload at TT, macros at 3 mW each | second-pass |
-| static IR drop | at most 2.5% per rail | pass: 1.01% VDD, 0.46% VSS (static, fed over the M9 pins) | fifth-pass-repair |
+| static IR drop | at most 2.5% per rail | fail with the bump feed of the integration notes: 11.06% VDD, 15.54% VSS (with every M9 strap fed, 1.01% and 0.46%) | ir-sources, on fifth-pass-repair |
+| | | grid of commit 5cff946, grid alone with the macros at 3 mW: 1.39% VDD, 1.52% VSS (trial, not sign-off) | grid-join |
+| clock insertion delay, port-register skew | reported (`make clock-report`) | clk 431 to 618 ps at SS and 267 to 372 ps at FF; port registers within 52 ps (SS) and 24 ps (FF) of their mean; hclk 401 to 578 ps and 217 to 305 ps, AHB-Lite port registers within 73 and 43 ps | fifth-pass-repair |
+| setup at the late release's RC | 0 ps after the ECO | -33.8 ps at SS on the frozen layout, 17 endpoints, hold still met (+12.5 ps at FF); the ECO has not run | late-rc-timing, on fifth-pass-repair |
 
 ## Open
 
-- Not signed off. The one miss, idle power, stands in `signoff/pending`
-  with its figure and cause.
-- Idle power 16.13% against 15% (run `fifth-pass-repair`). The clk tree
-  ahead of the clock gates draws about 1.78 mW of the 3.45 mW, mostly in
-  the tree builder's leaf buffers (four gates to a leaf) and in balance
-  chains ahead of 110 gates. The flow at the head of the repository puts
-  every balance chain behind its gate and twelve gates on a leaf; on the
-  same placement its tree estimates 3.08 mW in idle against 3.47 mW for
-  the old tree, with the enables closed by the repair after the tree (run
-  `sixth-pass`). That tree has not yet been routed, repaired and signed
-  off. Balance chains of the kit's delay cell were tried before and not
-  adopted (run `delay-cell-trial`).
-- Setup at SS is met by 2.8 ps after the reroute that follows the repair
-  (+16.5 ps before it), which leaves the late release little room on the
-  bank check paths. The 20 ps hold margin of the repair added about 8,660
-  hold buffers.
-- The macro taps of banks 0 and 3 climb to the port on the trunk tree,
-  and two BUFx2 at the port then delay every register; the climb keeps
-  the last tap rather than the best one seen.
+- Not signed off. The misses stand in `signoff/pending` with their
+  figures and causes: static IR drop with the bump feed, and idle power
+  until a sign-off runs on a layout with the clock tree of run
+  `sixth-pass`, which passes the project's check.
+- Static IR drop with the bump feed (run `ir-sources`): the grid
+  generator ended every M8 strap at the last M9 strap of its net, so each
+  macro column was a grid of its own below the north band, and a column
+  without a bump of one rail drew that rail from 200 um away. The grid of
+  commit 5cff946 carries the macro straps to the column edges (banks 1
+  and 2 then share theirs) and joins the edge columns' VSS straps to the
+  channels; the VDD straps of the edge columns still meet their channel's
+  only in the north band, so the bump map must put a VDD bump over each
+  edge column (doc/integration.rst, Power). DRC and sign-off have not run
+  on the new grid.
+- Setup at the late release's RC is -33.8 ps at SS on the frozen layout
+  (run `late-rc-timing`), so the ECO must recover about 34 ps; the ECO
+  stages have not run yet. The frozen flow keeps +11.5 ps at SS (run
+  `sixth-pass`, flow extraction), not the 25 ps that the plan wanted.
+- The repair routes every net again, since three ways of routing only
+  the nets that it changed failed (runs `fourth-pass`,
+  `fourth-pass-repair`, `sixth-pass`). The reroute moved hold by 9 ps
+  (`sixth-pass`) and 18 ps (`fifth-pass-repair`), so the hold margin stays
+  at 20 ps, and most of the 15,727 hold buffers of run `sixth-pass` sit on
+  scan inputs (11,495). The scan stitch of commit 7e32b51 keeps each clock
+  gate's flops together on a chain, which cuts neighbours under different
+  gates from 6,017 to 521; no layout has been built with it yet.
+- The climb of a macro tap that misses its lead target now goes back to
+  the tap with the largest lead (commit fef8cbc); on the tree of run
+  `sixth-pass` every bank met the target on the way up, and no register
+  delay was added at the port.
 - One mutant of the handshake's power-up flush survives the mutants run
   on commit b8f72cf: it can't be seen at the ports (the acknowledge clears
   a request that powers up high while `hresetn` is still low).
@@ -108,11 +135,11 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   before the edge that first samples `rst_n` low.
   That run needs `hclk` slightly slower than 200 MHz (5.012 ns), while
   Interface, "Clocks, resets and test", gives 200 MHz with no tolerance.
-- `make signoff` has not run from a clean checkout since the first pass;
-  runs `fourth-pass-repair`, `fifth-pass` and `fifth-pass-repair` reused
-  earlier checkpoints (`make -o`), and the detailed route of run
-  `fifth-pass` was run again alone from its global-route checkpoint after
-  the first was stopped.
+- `make signoff` has not run from a clean checkout to the end since the
+  first pass; runs `fourth-pass-repair` to `sixth-pass` reused earlier
+  checkpoints (`make -o`). The flow takes about 2.7 h to the end of the
+  clock tree stage, 2.4 h to route, 2.3 h to repair and 2.6 h for the
+  sign-off at 8 jobs, about 10 h in all.
 - CI misses its aim of 20 minutes from a clean clone with an empty HOME.
   Commit 7db4770 took 55 m 52 s and passed, run under `nice -n 10` on the
   shared 15-core machine at a load average of 15.8 at the start and 11.2
@@ -136,7 +163,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, rumur for `make model`, and the
 |---|---|
 | `make ci` | the CI checks: sign-off of design, bench, mutants and coverage; the model's tests; synthesis, floorplan, power grid and placement with the floorplan check and `signoff run --early` |
 | `make synth floorplan pdn place cts route final gds` | one flow stage each, with checkpoints under `build/snoop_filter/` |
-| `make repair` | timing repair on the routed database with extracted parasitics, then every net routed again on its guides; the final stage reads its database |
+| `make repair` | timing repair on the routed database with extracted parasitics, then every net routed again on its guides |
+| `make closure` | threshold-voltage swaps for the last setup misses after the repair's reroute, with no change of footprint or wire; the final stage reads its database |
+| `make clock-report`, `make unit-cells` | insertion delay and skew at the port registers; cells by unit on the synthesised netlist |
+| `make late-release`, `make late-rc-timing`, `make banned-cell-check` | the kit's late release derived under `build/late_release/`, timing of a routed database at its RC, and the check that no banned cell remains |
 | `make views` | the hand-off views under `build/snoop_filter/views/`: GDS, netlist, abstract LEF, SDC, and SPEF and Liberty timing model for SS and FF |
 | `make signoff` | every stage to GDS and the views, `signoff run` in both modes, and the project's own checks (routed floorplan, scan shift, idle power, SLVT share, unknown outputs, each also on its bad input) |
 | `make model-test` | the Python reference model's tests |
