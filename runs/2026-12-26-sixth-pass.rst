@@ -204,9 +204,26 @@ The scan stitch of commit 7e32b51 keeps the flops of one gate together,
 which cuts such pairs from 6,017 to 521 on the placement of run
 ``fifth-pass``; it was not used in this run.
 
+Checks on the final layout
+--------------------------
+
+The project's checks ran on the final netlist and layout after the
+closure stage:
+
+=====================  ==========================================================
+check                  result
+=====================  ==========================================================
+idle power             pass, 14.57%: idle 3.061 mW against 21.012 mW of workload
+                       cells (14.56% before the closure stage)
+floorplan              pass, 1.401:1, 53.8% of the core
+scan shift             pass, 2,061 bits over 8 chains, no error
+SLVT share             pass, 0.06%
+unknown outputs        pass
+=====================  ==========================================================
+
 Not run
 -------
 
-Sign-off was not run on this layout.
+The full sign-off was not run on this layout.
 Its grid is the one before commit 5cff946, so static IR drop with the
 bump feed would fail as in run ``ir-sources``.

@@ -20,7 +20,7 @@ b7ac170; placement of run `fourth-pass`, the clock tree of commit
 commit f658f1e): the macro columns at the west and east edges and back to
 back in the centre, the two logic channels between them, and the north
 band.
-It passes the project's idle power check (14.56% against 15%), which run
+It passes the project's idle power check (14.57% against 15%), which run
 `fifth-pass-repair` missed, and its timing by the flow's own extraction
 is met (setup +11.5 ps at SS, hold +9.6 ps at FF).
 Sign-off has not run on it.
@@ -74,8 +74,8 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, 6db06e2 |
 | snoop latency, uncontended | at most 7 cycles | 6 | bench `latency`, 6db06e2 |
 | instances | about 98,000 synthesised at twelve ways, the size measured at RTL freeze (ceiling 100,000) | 97,600 synthesised (97,588 cells with 14,643 flip-flops, and 12 macros; by unit in the specification, Memories and sizing); 116,665 routed, macros included, of which 15,727 are hold buffers | sixth-pass |
-| SLVT share | at most 35% | 69 of 116,665 instances (flow report) | sixth-pass |
-| outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.40:1, 54.1% routed | fifth-pass-repair |
+| SLVT share | at most 35% | 0.06% (69 of 116,665 instances) | sixth-pass |
+| outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.40:1, 53.8% routed | sixth-pass |
 | equivalence, RTL, structure, crossings | sign-off | pass | fifth-pass-repair |
 | SDC, constrained, exceptions | sign-off | pass | fifth-pass-repair |
 | corners, parasitics | sign-off | pass | fifth-pass-repair |
@@ -86,9 +86,9 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | gate-level bench | every run on both netlists | pass, 18 of 18 | fifth-pass-repair |
 | coverage | 90% of lines and branches | 100% and 98.68% | bench, b7ac170 |
 | mutants | 26 of 30, 14 of 20 in control | 30, 19 | bench, b8f72cf (RTL b7ac170) |
-| unknown control outputs after reset | none | none on the RTL or the routed netlist | fifth-pass-repair |
-| scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | fifth-pass-repair |
-| idle power | at most 15% of workload cells | pass, 14.56%: idle 3.061 mW (cells 1.514, macros 1.547) against 21.014 mW of workload cells, TT, extracted, on the final netlist before the closure stage; run `fifth-pass-repair` missed with 16.13% | sixth-pass |
+| unknown control outputs after reset | none | none on the RTL or the routed netlist | sixth-pass |
+| scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | sixth-pass |
+| idle power | at most 15% of workload cells | pass, 14.57%: idle 3.061 mW (cells 1.514, macros 1.547) against 21.012 mW of workload cells, TT, extracted, final netlist; run `fifth-pass-repair` missed with 16.13% | sixth-pass |
 | power, sign-off | reported | 73.7 mW on the workload at TT, macros at 3 mW each | second-pass |
 | static IR drop | at most 2.5% per rail | fail with the bump feed of the integration notes: 11.06% VDD, 15.54% VSS (with every M9 strap fed, 1.01% and 0.46%) | ir-sources, on fifth-pass-repair |
 | | | grid of commit 5cff946, grid alone with the macros at 3 mW: 1.39% VDD, 1.52% VSS (trial, not sign-off) | grid-join |
