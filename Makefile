@@ -90,7 +90,7 @@ $(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb flow/route.tcl constraints/func.sd
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.hash
 	$(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/route.log; exit 1)
 
-$(BUILD_DIR)/repair.hash: $(BUILD_DIR)/routed.odb flow/repair.tcl constraints/func.sdc constraints/flow.sdc $(KIT) $(BACK_END) FORCE
+$(BUILD_DIR)/repair.hash: $(BUILD_DIR)/routed.odb flow/repair.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) $(BACK_END) FORCE
 	$(content_hash)
 # the routed database is extracted in a session of its own, which the repair then reads
 $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.hash
@@ -99,7 +99,7 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.hash
 	$(TIMED) $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/logs/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/repair.log; exit 1)
 
 # threshold-voltage swaps for the last setup misses after the reroute, with the repair's extraction
-$(BUILD_DIR)/closure.hash: $(BUILD_DIR)/repaired.odb flow/closure.tcl constraints/func.sdc constraints/flow.sdc $(KIT) \
+$(BUILD_DIR)/closure.hash: $(BUILD_DIR)/repaired.odb flow/closure.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) \
   $(BACK_END) FORCE
 	$(content_hash)
 $(BUILD_DIR)/closed.odb: $(BUILD_DIR)/closure.hash

@@ -15,16 +15,8 @@ foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $build_dir/repaired.spef
 }
 
-proc report_closure {stage} {
-  puts "slack $stage closure"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  foreach corner [list $::setup_corner $::hold_corner] {
-    set worst [lmap path [find_timing_paths -scenes $corner -path_delay min -group_path_count 1] {$path slack}]
-    puts [format "%s hold %.1f ps" $corner [sta::time_sta_ui [tcl::mathfunc::min {*}$worst]]]
-  }
-}
-report_closure before
+source flow/slack_report.tcl
+report_slack closure before
 
 set footprints {}
 foreach inst [$block getInsts] {
@@ -52,7 +44,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "slvt instances after closure: $swapped"
-report_closure after
+report_slack closure after
 if {[sta::worst_slack_cmd min] < 0} {
   error "closure left a hold miss"
 }

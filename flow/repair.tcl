@@ -49,21 +49,8 @@ foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $repair_spef
 }
 
-proc report_repair {stage} {
-  puts "slack $stage repair"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  foreach corner [list $::setup_corner $::hold_corner] {
-    set worst [lmap path [find_timing_paths -scenes $corner -path_delay min -group_path_count 1] {$path slack}]
-    puts [format "%s hold %.1f ps" $corner [sta::time_sta_ui [tcl::mathfunc::min {*}$worst]]]
-  }
-  set report $::report_dir/repair.$stage.slew.rpt
-  report_check_types -max_slew -violators > $report
-  set stream [open $report]
-  puts "slew violations: [regexp -all {VIOLATED} [read $stream]]"
-  close $stream
-}
-report_repair before
+source flow/slack_report.tcl
+report_slack repair before
 
 # a threshold-voltage swap keeps the footprint
 proc footprint {inst} {
@@ -131,7 +118,7 @@ puts [format "slvt instances: %d (%.1f%%)" $slvt [expr {100 * $share}]]
 if {$share >= $repair_slvt_limit} {
   error [format "slvt share %.1f%% is over the limit of %.0f%%" [expr {100 * $share}] [expr {100 * $repair_slvt_limit}]]
 }
-report_repair after
+report_slack repair after
 
 # Every net is routed again on its guides: the old ones where its pins stayed, new ones where they changed.
 # Three ways of routing only the changed nets failed. With the kept nets' guides cleared the router
@@ -171,4 +158,4 @@ write_spef $build_dir/repaired.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $build_dir/repaired.spef
 }
-report_repair routed
+report_slack repair routed
