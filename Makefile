@@ -228,3 +228,4 @@ signoff: gds views $(BUILD_DIR)/reports/final.png
 
 include scripts/unit_cells.mk
 include eco/late_release.mk
+include eco/eco.mk

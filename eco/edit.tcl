@@ -1,0 +1,104 @@
+# a threshold-voltage swap keeps the footprint
+proc footprint {inst} {
+  regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+proc physical {inst} {
+  regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]
+}
+
+proc place_of {inst} {
+  list [footprint $inst] {*}[$inst getLocation] [$inst getOrient]
+}
+
+# Edits that move a cell or change its footprint run inside an incremental global route, on rows cleared of
+# fill, with the placement of every cell recorded first.
+set editing 0
+proc start_edits {} {
+  if {$::editing} return
+  set ::placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::placed [$inst getName] [place_of $inst]
+  }
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  set_global_routing_layer_adjustment [join $::signal_layers -] $::route_adjustment
+  global_route -start_incremental
+  remove_fillers
+  set ::editing 1
+}
+
+# cells that kept their place and footprint are locked, so only new and resized cells move
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::placed $name] && [dict get $::placed $name] eq [place_of $inst] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Only the nets with a new, moved or resized cell on them lose their wires and are routed again, on the
+# guides of the incremental global route; every other net keeps its wires.
+proc route_changed {stage} {
+  set block [ord::get_db_block]
+  set summary [open $::report_dir/$stage.route.txt w]
+  if {!$::editing} {
+    puts $summary "$stage: no cell moved or changed footprint, no net routed"
+    close $summary
+    return 0
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[physical $inst] || ([dict exists $::placed $name] && [dict get $::placed $name] eq [place_of $inst])} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -guide_file $::eco_dir/$stage.guide
+  puts $summary "$stage: nets routed again: [dict size $changed]"
+  foreach name [lsort [dict keys $changed]] {
+    puts $summary "  net $name"
+  }
+  close $summary
+  if {[dict size $changed] == 0} {
+    return 0
+  }
+
+  # the detailed router loads the whole design, so a large block waits for memory
+  set stream [open /proc/meminfo]
+  regexp {MemAvailable:\s+(\d+)} [read $stream] -> available_kb
+  close $stream
+  if {[llength [$block getInsts]] > $::eco_route_small && $available_kb < $::eco_route_free_gb * 1048576} {
+    write_db $::eco_dir/$stage.unrouted.odb
+    error [format "%d nets to route and %.1f GB available, under the %d GB that the router may need" \
+      [dict size $changed] [expr {$available_kb / 1048576.0}] $::eco_route_free_gb]
+  }
+  set_thread_count $::threads
+  detailed_route -output_drc $::report_dir/$stage.drc.rpt -droute_end_iter $::route_iterations -verbose 1
+  set stream [open $::report_dir/$stage.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  if {$violations} {
+    write_db $::eco_dir/$stage.unrouted.odb
+    error "detailed route left $violations violations, see $::report_dir/$stage.drc.rpt"
+  }
+  return [dict size $changed]
+}
