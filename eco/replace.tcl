@@ -125,8 +125,14 @@ foreach inst [$block getInsts] {
     lappend found $inst
   }
 }
+set cells 0
+foreach inst [$block getInsts] {
+  if {![physical $inst]} {
+    incr cells
+  }
+}
 set summary [open $report_dir/replace.txt w]
-puts $summary "database $eco_start, release $release: [llength $found] banned instances of [llength [$block getInsts]]"
+puts $summary "database $eco_start, release $release: [llength $found] banned instances of $cells, taps and fill left out"
 set counts {}
 foreach inst $found {
   lassign [split_name [[$inst getMaster] getName]] function drive vt
