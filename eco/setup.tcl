@@ -99,10 +99,9 @@ proc repair_endpoint {pin} {
   return $slack
 }
 
-set margin [sta::time_ui_sta $eco_setup_margin]
 for {set round 1} {$round <= 4} {incr round} {
   set pins [lmap path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
-    -slack_max $margin] {$path pin}]
+    -slack_max $eco_setup_margin] {$path pin}]
   if {[llength $pins] == 0} break
   puts "swap round $round: [llength $pins] endpoints under the margin"
   set before [dict size $swaps]
@@ -123,7 +122,7 @@ dict for {key count} $counts {
 }
 puts $summary "swapped cells: [dict size $swaps]"
 
-# sizing, where the swap leaves a violation
+# sizing, only where the swap leaves a violation, since it moves cells and their nets must be routed again
 if {[sta::worst_slack_cmd max] < 0} {
   start_edits
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
