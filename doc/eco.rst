@@ -10,8 +10,11 @@ The release is not installed on the machines.
 ``make late-release`` derives it from the installed platform
 (``$FLOW_HOME/platforms/asap7``) into ``build/late_release/``, and
 nothing of it enters the repository.
-Sign-off keeps reading the installed kit, so the effect of the release is
-measured by the project's own checks below.
+The sign-off configuration ``snoop_filter`` keeps reading the installed
+kit.
+The configuration ``snoop_filter-eco`` judges the ECO's layout with the
+release's Liberty and extraction rules at SS, TT and FF, so that a
+netlist with a banned cell fails to link there.
 
 Changes
 -------
@@ -159,3 +162,100 @@ Hold moves by -5.8 to +7.2 ps at FF and stays met at both corners.
 The ECO must therefore recover at least 34 ps of setup at SS on the check
 stages of all four banks and on the issue-side enables, without touching
 hold.
+
+ECO stages
+----------
+
+The ECO starts from the frozen final database (``$(BUILD_DIR)/final.odb``,
+or ``ECO_START``) and writes a checkpoint after each stage under
+``build/snoop_filter-eco/`` (``ECO_DIR``).
+Each stage is an OpenROAD session of its own at three threads, and each
+timing session loads one corner.
+The start database is never a prerequisite of a make target, so make can
+never rebuild it from the flow's rules, and its content enters the hash
+of the first stage instead.
+
+=============  ===================  ===============================================  ==================
+target         script               what it does                                     checkpoint
+=============  ===================  ===============================================  ==================
+eco-replace    ``eco/replace.tcl``  replaces every banned instance                   ``replaced.odb``
+(extraction)   ``eco/extract.tcl``  extracts a checkpoint with the release's rules   ``*.spef``
+eco-before     ``eco/timing.tcl``   times ``replaced.odb`` at SS and at FF           ``reports/before.*``
+eco-setup      ``eco/setup.tcl``    setup, slew and capacitance at SS                ``setup.odb``
+eco-hold       ``eco/hold.tcl``     hold, slew and capacitance at FF                 ``repaired.odb``
+eco-after      ``eco/timing.tcl``   times ``repaired.odb`` at SS and at FF           ``reports/after.*``
+eco-final      ``eco/final.tcl``    fill, netlist and DEF                            ``final.odb``
+eco-gds        KLayout              GDS from the DEF, as in the flow                 ``final.gds``
+eco-checks     own checks           banned cells and SLVT share of the result        ``checks/``
+eco            all of the above
+=============  ===================  ===============================================  ==================
+
+An SLVT clock gate is replaced by the LVT gate of the same drive, and a
+0.33x cell by the next larger drive of its function at the same threshold
+voltage.
+A cell whose function has no cell left is replaced by the network of
+``eco/networks.txt``, whose output cell takes the old name.
+``make eco-networks`` proves every network against the banned cell's
+Liberty function on every input at L, R and SL, and
+``make eco-networks-bad-input`` expects the proof to fail on a network
+with an AND3 in place of an OR3.
+The replace stage reads the installed kit's Liberty, because OpenROAD
+crashes when it swaps a master that has no timing view, and takes from it
+only cells that the release keeps.
+Every later stage reads the release's Liberty and stops on a master
+without a view.
+
+The setup stage swaps threshold voltages first, since a swap keeps the
+footprint and pins and no net needs routing.
+For each endpoint under the 10 ps margin, every cell of its worst path
+from the endpoint back to the launching register is tried one step
+faster (RVT to LVT, LVT to SLVT), and the cells are then swapped in the
+order of their gain until the endpoint reaches the margin.
+A swap that lowers the design's worst slack is undone.
+Clock gates and the clock tree are left as built.
+``repair_timing`` is not used for the swap because, on a routed database
+without an incremental global route, its swap stops with a segmentation
+fault in the global router's callback.
+Only where the swap leaves a violation is the stage followed by sizing;
+the stage stops if the SLVT share reaches 35%.
+
+Sizing, hold buffers, the slew and capacitance repair and the replacement
+of banned cells move cells.
+Such a stage starts an incremental global route, removes the fill,
+legalises the new and resized cells with every other cell locked, and
+routes again only the nets with a new, moved or resized cell on them
+(``reports/STAGE.route.txt``); every other net keeps its wires.
+On a design of more than 10,000 instances the detailed router starts only
+with 28 GB free.
+A stage with no such edit routes nothing and writes its checkpoint.
+
+``make eco-test`` takes every stage through a small routed design built
+from the test netlist of the banned-cell check, with a 230 ps clock
+(``tests/cases/eco_banned_cells.sdc``).
+Its three banned instances are replaced (``INVxp67``, ``ICGx2`` at LVT,
+and ``AO222x2`` with ``INVx1`` for the AOI222), the ten nets on them are
+routed again without a violation, and its register goes to SLVT and is
+then sized up, which routes its three nets again.
+The clock is out of reach on purpose (-53.1 ps at SS after the ECO), so
+that the sizing step runs.
+The start fails the banned-cell check, and the result passes it and links
+with the release at every corner.
+
+Run ``eco-trial`` took the final database of run ``fifth-pass-repair``
+through every stage.
+It holds no banned instance, so the replace stage changed nothing, and the
+setup stage recovered the release's loss by swapping 29 cells, 11 from RVT
+to LVT and 18 from LVT to SLVT.
+No cell moved, no net was routed again and no fill changed.
+
+=====================================  ==============  ==============
+figure (ps)                            before the ECO  after the ECO
+=====================================  ==============  ==============
+setup at SS                            -33.8           +10.0
+setup at FF                            +258.3          +258.3
+hold at SS                             +15.1           +15.1
+hold at FF                             +12.5           +12.5
+setup endpoints failing at SS          17              0
+slew, capacitance, fanout violations   0               0
+SLVT instances (of 121,073)            9               27
+=====================================  ==============  ==============
