@@ -247,6 +247,9 @@ It holds no banned instance, so the replace stage changed nothing, and the
 setup stage recovered the release's loss by swapping 29 cells, 11 from RVT
 to LVT and 18 from LVT to SLVT.
 No cell moved, no net was routed again and no fill changed.
+On the result, sign-off's timing group passed with the release's files in
+both modes at every corner, with the same slack as the stages' own, and
+its frozen check found the 29 cells resized and nothing else changed.
 
 =====================================  ==============  ==============
 figure (ps)                            before the ECO  after the ECO
