@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from late_release import group_end
+
 VTS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 SUFFIX = "_ASAP7_75t_"
 
@@ -17,16 +19,11 @@ def fail(message):
     sys.exit(1)
 
 
-def group_end(text, start):
-    depth = 0
-    for token in re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|[{}]', re.S).finditer(text, start):
-        if token.group() == "{":
-            depth += 1
-        elif token.group() == "}":
-            depth -= 1
-            if depth == 0:
-                return token.end()
-    fail(f"unbalanced braces after offset {start}")
+def closed_group_end(text, start):
+    end = group_end(text, start)
+    if end < 0:
+        fail(f"unbalanced braces after offset {start}")
+    return end
 
 
 def read_cells(folder, vt):
@@ -39,11 +36,11 @@ def read_cells(folder, vt):
         with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as stream:
             text = stream.read()
         for header in re.finditer(r'^[ \t]*cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text, re.M):
-            body = text[header.end():group_end(text, header.end() - 1)]
+            body = text[header.end():closed_group_end(text, header.end() - 1)]
             inputs = set()
             outputs = {}
             for pin in re.finditer(r'^[ \t]*pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', body, re.M):
-                pin_body = body[pin.end():group_end(body, pin.end() - 1)]
+                pin_body = body[pin.end():closed_group_end(body, pin.end() - 1)]
                 # direction and function precede the nested timing groups
                 head = pin_body.split("{")[0]
                 direction = re.search(r"^\s*direction\s*:\s*\"?(\w+)", head, re.M)

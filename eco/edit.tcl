@@ -102,3 +102,17 @@ proc route_changed {stage} {
   }
   return [dict size $changed]
 }
+
+# slew and capacitance repair, where the tool's reports show violators
+proc repair_slew_capacitance {stage side} {
+  set violations [slew_capacitance_violations $::report_dir/$stage]
+  puts $::summary "slew and capacitance violations at $::corner: $violations"
+  if {$violations} {
+    start_edits
+    # buffer trees are built on Steiner estimates, since the incremental global route holds only the changed nets
+    est::set_parasitics_src placement
+    repair_design -slew_margin $::repair_slew_margin
+    legalize
+    report_step "slew and capacitance" $side
+  }
+}

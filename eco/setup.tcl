@@ -9,14 +9,7 @@ set_dont_use $eco_dont_use
 set block [ord::get_db_block]
 set summary [open $report_dir/setup.txt w]
 
-proc report_setup {step} {
-  set line [format "%s: setup wns %.1f tns %.1f, hold wns %.1f at %s" $step \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] $::corner]
-  puts $::summary $line
-  puts $line
-}
-report_setup before
+report_step before max
 
 # threshold-voltage swap
 
@@ -108,7 +101,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach pin $pins {
     repair_endpoint $pin
   }
-  report_setup "swap round $round"
+  report_step "swap round $round" max
   if {[dict size $swaps] == $before} break
 }
 set counts {}
@@ -128,26 +121,11 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
     -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
   legalize
-  report_setup sizing
+  report_step sizing max
 }
 
 # slew and capacitance
-set violations 0
-foreach option {-max_slew -max_capacitance} {
-  report_check_types $option -violators > $report_dir/setup$option.rpt
-  set stream [open $report_dir/setup$option.rpt]
-  incr violations [regexp -all {VIOLATED} [read $stream]]
-  close $stream
-}
-puts $summary "slew and capacitance violations at $corner: $violations"
-if {$violations} {
-  start_edits
-  # buffer trees are built on Steiner estimates, since the incremental global route holds only the changed nets
-  est::set_parasitics_src placement
-  repair_design -slew_margin $repair_slew_margin
-  legalize
-  report_setup "slew and capacitance"
-}
+repair_slew_capacitance setup max
 
 set cells 0
 set slvt 0
@@ -163,7 +141,7 @@ puts $summary [format "slvt %d of %d instances %.2f%%" $slvt $cells [expr {100 *
 if {$share >= $eco_slvt_limit} {
   error [format "slvt share %.1f%% is over the limit of %.0f%%" [expr {100 * $share}] [expr {100 * $eco_slvt_limit}]]
 }
-report_setup after
+report_step after max
 close $summary
 route_changed setup
 write_db $eco_dir/setup.odb

@@ -7,10 +7,6 @@ read_db $odb
 source eco/parasitics.tcl
 set block [ord::get_db_block]
 
-proc describe {path} {
-  format "%.1f %s %s" [sta::time_sta_ui [$path slack]] [get_full_name [[[$path path] start_path] pin]] \
-    [get_full_name [$path pin]]
-}
 
 set prefix $report_dir/$stage.$corner
 set summary [open $prefix.txt w]

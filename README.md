@@ -93,7 +93,8 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | static IR drop | at most 2.5% per rail | fail with the bump feed of the integration notes: 11.06% VDD, 15.54% VSS (with every M9 strap fed, 1.01% and 0.46%) | ir-sources, on fifth-pass-repair |
 | | | grid of commit 5cff946, grid alone with the macros at 3 mW: 1.39% VDD, 1.52% VSS (trial, not sign-off) | grid-join |
 | clock insertion delay, port-register skew | reported (`make clock-report`) | clk 431 to 618 ps at SS and 267 to 372 ps at FF; port registers within 52 ps (SS) and 24 ps (FF) of their mean; hclk 401 to 578 ps and 217 to 305 ps, AHB-Lite port registers within 73 and 43 ps | fifth-pass-repair |
-| setup at the late release's RC | 0 ps after the ECO | -33.8 ps at SS on the frozen layout, 17 endpoints, hold still met (+12.5 ps at FF); the ECO has not run | late-rc-timing, on fifth-pass-repair |
+| setup at the late release's RC | 0 ps after the ECO | -33.8 ps at SS on the frozen layout, 17 endpoints, hold still met (+12.5 ps at FF) | late-rc-timing, on fifth-pass-repair |
+| | | after the ECO stages: +10.0 ps at SS, hold +12.5 ps at FF, by 29 threshold-voltage swaps with no cell moved and no net routed; sign-off's timing group and frozen check pass with the release's Liberty and rules (`signoff/snoop_filter-eco.toml`) | eco-trial, on fifth-pass-repair |
 
 ## Open
 
@@ -111,10 +112,16 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   only in the north band, so the bump map must put a VDD bump over each
   edge column (doc/integration.rst, Power). DRC and sign-off have not run
   on the new grid.
-- Setup at the late release's RC is -33.8 ps at SS on the frozen layout
-  (run `late-rc-timing`), so the ECO must recover about 34 ps; the ECO
-  stages have not run yet. The frozen flow keeps +11.5 ps at SS (run
-  `sixth-pass`, flow extraction), not the 25 ps that the plan wanted.
+- The late release: the frozen layout loses 36.6 ps of setup at its RC
+  (run `late-rc-timing`), and the ECO stages (`make eco`, doc/eco.rst)
+  win it back by threshold-voltage swaps alone (run `eco-trial`, +10.0 ps
+  at SS). They ran on the layout of run `fifth-pass-repair`, not on a
+  signed-off database, and only the timing and frozen groups of the
+  ECO's sign-off have run; its DRC, LVS, power, IR drop, views and the
+  rest have not. The frozen layout holds no banned cell, so the
+  replacement step has run only on a small test case. The frozen flow
+  keeps +11.5 ps at SS (run `sixth-pass`, flow extraction), not the
+  25 ps that the plan wanted.
 - The repair routes every net again, since three ways of routing only
   the nets that it changed failed (runs `fourth-pass`,
   `fourth-pass-repair`, `sixth-pass`). The reroute moved hold by 9 ps
@@ -167,6 +174,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, rumur for `make model`, and the
 | `make closure` | threshold-voltage swaps for the last setup misses after the repair's reroute, with no change of footprint or wire; the final stage reads its database |
 | `make clock-report`, `make unit-cells` | insertion delay and skew at the port registers; cells by unit on the synthesised netlist |
 | `make late-release`, `make late-rc-timing`, `make banned-cell-check` | the kit's late release derived under `build/late_release/`, timing of a routed database at its RC, and the check that no banned cell remains |
+| `make eco` | the late-release ECO stages on the frozen final database, under `build/snoop_filter-eco/`; `signoff run signoff/snoop_filter-eco.toml` judges the result |
 | `make views` | the hand-off views under `build/snoop_filter/views/`: GDS, netlist, abstract LEF, SDC, and SPEF and Liberty timing model for SS and FF |
 | `make signoff` | every stage to GDS and the views, `signoff run` in both modes, and the project's own checks (routed floorplan, scan shift, idle power, SLVT share, unknown outputs, each also on its bad input) |
 | `make model-test` | the Python reference model's tests |
