@@ -221,9 +221,25 @@ SLVT share             pass, 0.06%
 unknown outputs        pass
 =====================  ==========================================================
 
+Sign-off
+--------
+
+``signoff run --only slack,clocks,electrical`` ran on the final layout
+with 4 jobs.
+Slack passed 36 of 36 items and electrical 13 of 13:
+
+=====  ============  =========  =========  =========
+mode   check         SS         TT         FF
+=====  ============  =========  =========  =========
+func   setup         +11.5 ps   +172.0 ps  +258.4 ps
+func   hold          +8.6 ps    +12.0 ps   +9.6 ps
+shift  setup         +3,854 ps  +4,153 ps  +4,315 ps
+shift  hold          +8.6 ps    +12.0 ps   +9.6 ps
+=====  ============  =========  =========  =========
+
 Not run
 -------
 
-The full sign-off was not run on this layout.
+The other sign-off checks were not run on this layout.
 Its grid is the one before commit 5cff946, so static IR drop with the
 bump feed would fail as in run ``ir-sources``.

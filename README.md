@@ -23,7 +23,8 @@ band.
 It passes the project's idle power check (14.57% against 15%), which run
 `fifth-pass-repair` missed, and its timing by the flow's own extraction
 is met (setup +11.5 ps at SS, hold +9.6 ps at FF).
-Sign-off has not run on it.
+Of the sign-off, only the slack and electrical checks have run on it, and
+both pass in both modes at every corner.
 
 The design is **not signed off**.
 The last full sign-off, on run `fifth-pass-repair`, passed every check
@@ -64,11 +65,11 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | target | limit | measured | run |
 |---|---|---|---|
 | clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | +2.8 ps (sign-off, extracted); +191.4 ps at TT, +270.2 ps at FF | fifth-pass-repair |
-| | | +11.5 ps (the flow's extraction, after the closure stage) | sixth-pass |
+| | | +11.5 ps at SS, +172.0 ps at TT, +258.4 ps at FF (sign-off, extracted) | sixth-pass |
 | hold, functional | 0 ps | +12.6 ps at SS, +19.4 ps at TT, +12.4 ps at FF | fifth-pass-repair |
-| | | +17.2 ps at SS, +9.6 ps at FF (the flow's extraction) | sixth-pass |
+| | | +8.6 ps at SS, +12.0 ps at TT, +9.6 ps at FF, the same in mode shift (sign-off, 36 of 36 items) | sixth-pass |
 | hold in shift mode | 0 ps | the same figures as in mode func; setup met | fifth-pass-repair |
-| slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | fifth-pass-repair |
+| slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | sixth-pass |
 | macro clock lead at FF | at least 30 ps | 43.2 to 85.8 ps (placement parasitics, after the tree and its repair), no hold buffer before a macro pin | trunk-tree |
 | snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, 6db06e2 |
 | update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, 6db06e2 |
