@@ -237,6 +237,19 @@ shift  setup         +3,854 ps  +4,153 ps  +4,315 ps
 shift  hold          +8.6 ps    +12.0 ps   +9.6 ps
 =====  ============  =========  =========  =========
 
+The clock check failed one of its 16 items, port skew at SS in mode
+func:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.074956 ns (at most 0.0625), reset$_DFF_P_/CLK at 0.5655, mean 0.4905; 130 of 2861 port registers over
+
+TT (47.7 ps) and FF (34.1 ps) pass, as do clock pin slew and the hclk
+port registers.
+Run ``fifth-pass-repair`` passed the same item with 52.1 ps, so the
+spread comes with the chains behind the gates; its cause by register
+group has not been worked out yet.
+
 Not run
 -------
 

@@ -23,8 +23,10 @@ band.
 It passes the project's idle power check (14.57% against 15%), which run
 `fifth-pass-repair` missed, and its timing by the flow's own extraction
 is met (setup +11.5 ps at SS, hold +9.6 ps at FF).
-Of the sign-off, only the slack and electrical checks have run on it, and
-both pass in both modes at every corner.
+Of the sign-off, only the slack, electrical and clock checks have run on
+it: slack and electrical pass in both modes at every corner, and the
+clock check fails on port skew at SS (74.96 ps from the mean against
+62.5 ps, where run `fifth-pass-repair` had 52.1 ps).
 
 The design is **not signed off**.
 The last full sign-off, on run `fifth-pass-repair`, passed every check
@@ -81,6 +83,7 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | SDC, constrained, exceptions | sign-off | pass | fifth-pass-repair |
 | corners, parasitics | sign-off | pass | fifth-pass-repair |
 | clock pin slew at TT, port skew | 60 ps; 62.5 ps from the mean | pass (sign-off, 16 of 16 items) | fifth-pass-repair |
+| | | fail: clk port registers up to 74.96 ps from the mean at SS, 130 of 2,861 over (TT 47.7 ps, FF 34.1 ps pass); 15 of 16 items | sixth-pass |
 | placement, grid, macros, LVS | sign-off | pass | fifth-pass-repair |
 | routing | no marker, open or short | pass (sign-off, 6 of 6 items) | fifth-pass-repair |
 | DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | fifth-pass-repair |
@@ -100,9 +103,13 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 ## Open
 
 - Not signed off. The misses stand in `signoff/pending` with their
-  figures and causes: static IR drop with the bump feed, and idle power
-  until a sign-off runs on a layout with the clock tree of run
-  `sixth-pass`, which passes the project's check.
+  figures and causes: static IR drop with the bump feed, port skew at SS
+  on the tree of run `sixth-pass`, and idle power until a sign-off runs
+  on a layout with that tree, which passes the project's check.
+- The tree of run `sixth-pass` trades port skew for idle power: with
+  every balance chain behind its gate, the clk port registers spread to
+  74.96 ps from their mean at SS (the reset register the latest), against
+  62.5 ps allowed and 52.1 ps on the tree of run `fifth-pass-repair`.
 - Static IR drop with the bump feed (run `ir-sources`): the grid
   generator ended every M8 strap at the last M9 strap of its net, so each
   macro column was a grid of its own below the north band, and a column
