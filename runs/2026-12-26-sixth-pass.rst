@@ -246,9 +246,27 @@ func:
 
 TT (47.7 ps) and FF (34.1 ps) pass, as do clock pin slew and the hclk
 port registers.
-Run ``fifth-pass-repair`` passed the same item with 52.1 ps, so the
-spread comes with the chains behind the gates; its cause by register
-group has not been worked out yet.
+Run ``fifth-pass-repair`` passed the same item with 52.1 ps.
+``make clock-report`` on this layout (SPEF of the repair, SS, mode func)
+shows the cause: the port registers sit late as a group, not spread.
+
+.. code-block:: text
+
+   clock  group                    registers   min ps   max ps  mean ps  skew ps   off ps
+   clk    all registers                14448    388.3    609.7    490.5    151.8     80.8
+   clk    port registers                2861    388.8    603.6    527.4    145.3     75.0
+   clk    mesh (north)                  1756    469.2    603.6    530.7     59.5     75.0
+   clk    l2 (west)                     1099    441.6    603.6    522.8     90.1     75.0
+
+Sign-off measures the port registers from the mean of all clk registers
+(490.5 ps), while the tree script aligns the free registers, which hold
+most port registers, to the median arrival of the gated ones.
+The port registers' mean lies 36.9 ps after the mean of all registers.
+The likely cause is that the arrivals behind the gates, with their
+chains, are skewed so that their median lies after their mean; the median
+itself was not printed, so this is not confirmed.
+Aligning the free registers to the mean of all registers would follow
+what sign-off measures; it changes the tree stage and has not been tried.
 
 Not run
 -------

@@ -109,7 +109,11 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 - The tree of run `sixth-pass` trades port skew for idle power: with
   every balance chain behind its gate, the clk port registers spread to
   74.96 ps from their mean at SS (the reset register the latest), against
-  62.5 ps allowed and 52.1 ps on the tree of run `fifth-pass-repair`.
+  62.5 ps allowed and 52.1 ps on the tree of run `fifth-pass-repair`. The
+  port registers sit 36.9 ps late as a group (`make clock-report`): the
+  tree aligns the free registers to the median arrival of the gated ones,
+  and sign-off measures from the mean of all registers. The tree script
+  at the head of the repository still aligns to the median.
 - Static IR drop with the bump feed (run `ir-sources`): the grid
   generator ended every M8 strap at the last M9 strap of its net, so each
   macro column was a grid of its own below the north band, and a column
