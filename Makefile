@@ -75,8 +75,8 @@ $(BUILD_DIR)/reports/placed.timing.txt: $(BUILD_DIR)/timing.hash
 	cat $@
 
 # the tree and its timing repair run in sessions of their own, with a checkpoint between them
-$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/cts_repair.tcl flow/clock_lead.tcl constraints/func.sdc \
-    constraints/flow.sdc $(KIT) $(BACK_END) FORCE
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/cts_repair.tcl flow/clock_lead.tcl flow/port_registers.tcl \
+    constraints/func.sdc constraints/flow.sdc $(KIT) $(BACK_END) FORCE
 	$(content_hash)
 $(BUILD_DIR)/cts_tree.odb: $(BUILD_DIR)/cts.hash
 	$(TIMED) $(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/logs/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/cts.log; exit 1)

@@ -401,6 +401,10 @@ proc settle_clock_slew {} {
 settle_clock_slew
 global_connect
 detailed_placement
+
+# The arrivals are aligned on a clock wire rc fitted to the extracted layout, while the slew of the tree
+# stays judged at the platform's M5 rc, which is the safer figure there.
+set_wire_rc -clock {*}$clock_alignment_rc
 estimate_parasitics -placement
 
 # each gate is moved up the tree or given buffers until the mean arrival of its registers is near the median
@@ -964,6 +968,159 @@ if {[llength $short_banks]} {
   }
 }
 puts "register delay buffers at the clk port: $root_chain"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Sign-off holds every port register within the port skew limit of the mean arrival of all registers of
+# its clock, at each corner, with each arrival taken midway between early and late. The worst register
+# sets the next change: a late one loses the nearest alignment buffer on its clock path that brings the
+# worst figure down, and an early one gets a buffer on its own clock net.
+source flow/port_registers.tcl
+set port_pins {}
+foreach pin [port_registers [lmap port [concat [all_inputs] [all_outputs]] {sta::get_port_pin $port}]] {
+  if {[dict exists $clk_register_pins $pin]} {
+    lappend port_pins $pin
+  }
+}
+
+# the latest and the earliest port register, each as its offset, pin and corner
+proc port_skew {} {
+  sta::worst_slack_cmd max
+  set late {-Inf "" ""}
+  set early {Inf "" ""}
+  foreach corner [list $::hold_corner $::setup_corner] {
+    set middle {}
+    foreach pin $::clk_registers {
+      dict set middle $pin [tcl::mathop::+ {*}[clock_arrival $pin $corner]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $middle]] / (2.0 * [dict size $middle])}]
+    foreach pin $::port_pins {
+      set offset [expr {[dict get $middle $pin] / 2.0 - $mean}]
+      if {$offset > [lindex $late 0]} {
+        set late [list $offset $pin $corner]
+      }
+      if {$offset < [lindex $early 0]} {
+        set early [list $offset $pin $corner]
+      }
+    }
+  }
+  return [list $late $early]
+}
+
+proc worst_of {skew} {
+  return [expr {max([lindex $skew 0 0], -[lindex $skew 1 0])}]
+}
+
+proc describe_skew {skew} {
+  lassign $skew late early
+  return [format "latest %+.1f ps at %s (%s), earliest %+.1f ps at %s (%s)" [lindex $late 0] [lindex $late 2] \
+    [sta::get_full_name [lindex $late 1]] [lindex $early 0] [lindex $early 2] [sta::get_full_name [lindex $early 1]]]
+}
+
+# the nearest buffer of each alignment chain on the clock path of a register
+proc alignment_buffers {pin} {
+  set found {}
+  set chains {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set chain [regsub {_[0-9]+$} $name ""]
+    if {([string match *_delay_* $name] || [string match *_gated_balance_* $name]) &&
+        ![string match clk_register_delay_* $name] && ![dict exists $chains $chain]} {
+      lappend found $inst
+      dict set chains $chain 1
+    }
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return $found
+}
+
+proc move_loads {loads to} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+
+# a late register loses the nearest buffer of an alignment chain on its clock path, and an early one gets
+# a buffer on its own clock net
+proc later_side {skew accept} {
+  set late_pin [lindex $skew 0 1]
+  foreach inst [alignment_buffers $late_pin] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads [net_loads $output]
+    move_loads $loads $input
+    estimate_parasitics -placement
+    set trial [port_skew]
+    if {[{*}$accept $skew $trial]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr ::port_skew_removed
+      return $trial
+    }
+    move_loads $loads $output
+  }
+  return {}
+}
+
+proc earlier_side {skew accept} {
+  set net [[sta::sta_to_db_pin [lindex $skew 1 1]] getNet]
+  if {[$net getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set location [[[$net getFirstOutput] getInst] getLocation]
+  set buffer [lindex [delay_chain $net [net_loads $net] 1 clk_port_skew $location] 0]
+  estimate_parasitics -placement
+  set trial [port_skew]
+  if {[{*}$accept $skew $trial]} {
+    incr ::port_skew_added
+    return $trial
+  }
+  set output [[$buffer findITerm Y] getNet]
+  move_loads [net_loads $output] $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return {}
+}
+
+# the worst figure falls, or, for a change on the other side, holds while that side draws in
+proc lower_worst {skew trial} {
+  return [expr {[worst_of $trial] < [worst_of $skew] - 0.5}]
+}
+proc earliest_closer {skew trial} {
+  return [expr {[worst_of $trial] <= [worst_of $skew] + 0.5 && [lindex $trial 1 0] > [lindex $skew 1 0] + 2.0}]
+}
+proc latest_closer {skew trial} {
+  return [expr {[worst_of $trial] <= [worst_of $skew] + 0.5 && [lindex $trial 0 0] < [lindex $skew 0 0] - 2.0}]
+}
+
+set port_skew_removed 0
+set port_skew_added 0
+set skew [port_skew]
+puts "port skew: [llength $port_pins] clk port registers, [describe_skew $skew]"
+for {set change 0} {$change < $port_skew_changes && [worst_of $skew] > $port_skew_goal} {incr change} {
+  if {[lindex $skew 0 0] >= -[lindex $skew 1 0]} {
+    set trial [later_side $skew lower_worst]
+    if {![llength $trial]} {
+      set trial [earlier_side $skew earliest_closer]
+    }
+  } else {
+    set trial [earlier_side $skew lower_worst]
+    if {![llength $trial]} {
+      set trial [later_side $skew latest_closer]
+    }
+  }
+  if {![llength $trial]} break
+  set skew $trial
+  puts "port skew, change $change: [describe_skew $skew]"
+}
+estimate_parasitics -placement
+puts "port skew: $port_skew_removed alignment buffers taken out, $port_skew_added added on port register nets"
 set hclk_tap [clock_delay $hclk_tap [dict get $clock_registers hclk] [dict get $clock_registers clk] hclk_shift_again]
 global_connect
 detailed_placement
@@ -971,6 +1128,8 @@ estimate_parasitics -placement
 
 # a buffer whose loads see more than the target at any corner takes the next size, and one at the largest
 # size shares its loads with a copy
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 settle_clock_slew
 global_connect
 detailed_placement

@@ -28,6 +28,16 @@ set balance_buffer_delays {8 14}
 set balance_chain_limit 12
 # um from a gate to the driver of the net that it may move up to
 set balance_reach 20
+# Clock wire rc for aligning arrivals. On the final layout of run sixth-pass, the placement estimate at the
+# platform's M5 rc put the register arrivals at SS up to 57 ps (rms 16.8) from the extracted ones, each
+# taken from the mean, and the port registers 23 ps early on average. A third of M5's resistance at its
+# capacitance came closest overall of the eight rc pairs tried (rms 10.7 ps, port registers 5.5 ps early).
+set clock_alignment_rc {-resistance 0.0068 -capacitance 0.172}
+# Port skew goal at placement, ps. With the fitted rc, the estimate of the port registers' offsets from the
+# mean at SS differed from the extracted ones by -21.6 to +24.7 ps, which leaves the 62.5 ps limit about 13.
+set port_skew_goal 25
+# changes to the tree for port skew, each a buffer taken out or added
+set port_skew_changes 30
 set setup_margin 0
 set hold_margin 10
 set setup_repair_tns 20
