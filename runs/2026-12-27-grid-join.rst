@@ -64,3 +64,29 @@ The ``VDD`` straps of the edge columns still meet their channel's only in
 the north band, so the bump map must place a ``VDD`` bump over each edge
 column; the integration notes say so.
 DRC of the new shapes has not run yet.
+
+Trial with the cells
+--------------------
+
+A second trial took the instance powers of the sign-off power check of
+run ``ir-sources`` (73.48 mW at TT in the workload, 3 mW on each macro)
+and the same bump points, and solved each rail with OpenROAD's
+``analyze_power_grid``, at the kit's sheet resistances.
+On the database of run ``ir-sources`` it gives sign-off's figure exactly
+(11.06% on ``VDD``), so the method stands.
+It was then run on the placed database of the clean build, whose grid is
+the new one.
+Its clock tree and repair buffers are not placed yet, so 96,734 instances
+matched by name and carry 66.42 mW, 90% of the total.
+The trial script was not kept.
+
+=========  ============================  ============================
+rail       old grid, ``ir-sources``      new grid, clean build placed
+=========  ============================  ============================
+VDD        11.06% (73.48 mW)             0.97% (66.42 mW)
+VSS        15.54% (sign-off)             1.21% (66.42 mW)
+=========  ============================  ============================
+
+Scaled to the full power, the new grid would drop about 1.1% on ``VDD``
+and 1.4% on ``VSS``, against the 2.5% limit.
+This is not a sign-off figure.
