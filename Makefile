@@ -21,7 +21,7 @@ define content_hash
 endef
 
 .PHONY: synth floorplan pdn place timing-place check-place ci-place synth-ways8 cts timing-cts route repair closure timing-route \
-  final gds views check-final signoff FORCE
+  final gds check-final signoff FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -37,7 +37,6 @@ closure: $(BUILD_DIR)/closed.odb
 timing-route: $(BUILD_DIR)/reports/routed.timing.txt
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(BUILD_DIR)/views/views.done
 
 # netlists and DEFs are written beside their databases
 $(BUILD_DIR)/placed.v $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb ;
@@ -125,18 +124,24 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $${FLOW_HOME:-/opt/orfs/flow}/util/def2stream.py \
 	  > $(BUILD_DIR)/logs/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/gds.log; exit 1)
 
-# hand-off views: abstract, netlist and constraints, then parasitics and a timing model for each corner in a
-# session of its own
-$(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl constraints/func.sdc $(KIT) $(BACK_END) FORCE
+# Hand-off views of a level, a session each: abstract and netlist, then parasitics and a timing model for each
+# corner, then the constraints of each mode on those parasitics. The ECO build's views are made by the same
+# rules with the late release (VIEWS_RELEASE, below).
+VIEW_SESSIONS = abstract SS FF func shift
+.PRECIOUS: %/views.hash
+%/views.hash: %/final.odb %/final.gds flow/views.tcl eco/report.tcl constraints/func.sdc constraints/shift.sdc $(KIT) \
+    $(BACK_END) FORCE
 	$(content_hash)
-$(BUILD_DIR)/views/views.done: $(BUILD_DIR)/views.hash
-	$(TIMED) $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/views.log; exit 1)
-	for corner in SS FF; do \
-	  CORNER=$$corner $(TIMED) $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || \
-	    { tail -20 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
+%/views/views.done: %/views.hash
+	@mkdir -p $*/logs
+	for view in $(VIEW_SESSIONS); do \
+	  VIEW=$$view BUILD_DIR=$* LATE_RELEASE=$(VIEWS_RELEASE) /usr/bin/time -f "$@ $$view: %e s, %M KB peak" -a \
+	    -o $*/logs/runtime.txt $(OPENROAD) flow/views.tcl > $*/logs/views_$$view.log 2>&1 || \
+	    { tail -20 $*/logs/views_$$view.log; exit 1; }; \
 	done
-	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/snoop_filter.gds
+	cp $*/final.gds $*/views/snoop_filter.gds
 	touch $@
+	ls -l $*/views
 
 $(BUILD_DIR)/reports/final.checks.txt: $(BUILD_DIR)/final.odb scripts/check_floorplan.py flow/settings.tcl $(BACK_END)
 	python3 scripts/check_floorplan.py --routed $(BUILD_DIR)/final.def > $@.new || (cat $@.new; exit 1)
@@ -234,7 +239,7 @@ own-checks: check-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) power-check slvt-check xprop-check checks-bad-inputs
 
-signoff: gds views $(BUILD_DIR)/reports/final.png
+signoff: gds views-frozen $(BUILD_DIR)/reports/final.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -244,3 +249,12 @@ include scripts/unit_cells.mk
 include eco/late_release.mk
 include scripts/clock_report.mk
 include eco/eco.mk
+
+# hand-off views of the ECO build, and of the frozen level
+.PHONY: views views-frozen
+views: $(ECO_DIR)/views/views.done
+views-frozen: $(BUILD_DIR)/views/views.done
+$(BUILD_DIR)/views.hash:
+$(ECO_DIR)/views.hash: private HASH_EXTRA = release $(LATE_RELEASE)
+$(ECO_DIR)/views.hash: $(LATE_RELEASE)/release.hash $(LATE_RELEASE)/banned.txt
+$(ECO_DIR)/views/views.done: private VIEWS_RELEASE = $(LATE_RELEASE)
