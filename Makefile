@@ -221,24 +221,20 @@ include checks.mk
 
 # scan shift through every chain of the placed netlist (Icarus, about ten minutes)
 SCAN_NETLIST ?= $(BUILD_DIR)/placed.v
+SCAN_OUT ?= $(BUILD_DIR)/scan
 SCAN_LENGTHS = $(shell awk '!/^\#/ && $$3 != "scan_lockup" {n[$$1]++} END {for (c = 0; c < 8; c++) printf "+length%d=%d ", c, n[c]}' \
   $(BUILD_DIR)/reports/scan_chains.txt)
 .PHONY: scan-shift
 scan-shift: $(SCAN_NETLIST)
-	mkdir -p $(BUILD_DIR)/scan
-	$(PYTHON) scripts/vt_models.py $(BUILD_DIR)/scan/cells.v
-	iverilog -g2012 -o $(BUILD_DIR)/scan/sim -s scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
-	  $(BUILD_DIR)/scan/cells.v rtl/sim/fakeram7_256x256.sv > $(BUILD_DIR)/scan/compile.log 2>&1
-	vvp -n $(BUILD_DIR)/scan/sim $(SCAN_LENGTHS) $(SCAN_ARGS) | tee $(BUILD_DIR)/scan/run.log | tail -3
-	grep -q "^SCAN PASS" $(BUILD_DIR)/scan/run.log
+	mkdir -p $(SCAN_OUT)
+	$(PYTHON) scripts/vt_models.py $(SCAN_OUT)/cells.v
+	iverilog -g2012 -o $(SCAN_OUT)/sim -s scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
+	  $(SCAN_OUT)/cells.v rtl/sim/fakeram7_256x256.sv > $(SCAN_OUT)/compile.log 2>&1
+	vvp -n $(SCAN_OUT)/sim $(SCAN_LENGTHS) $(SCAN_ARGS) | tee $(SCAN_OUT)/run.log | tail -3
+	grep -q "^SCAN PASS" $(SCAN_OUT)/run.log
 
 # the full sign-off from a clean checkout: every stage to the GDS and the views, the sign-off command in both
 # modes, and the project's own checks; every part runs, and the target fails where any of them fails
-.PHONY: own-checks
-own-checks: check-final
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
-	$(MAKE) power-check slvt-check xprop-check checks-bad-inputs
-
 signoff: gds views-frozen $(BUILD_DIR)/reports/final.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
@@ -258,3 +254,14 @@ $(BUILD_DIR)/views.hash:
 $(ECO_DIR)/views.hash: private HASH_EXTRA = release $(LATE_RELEASE)
 $(ECO_DIR)/views.hash: $(LATE_RELEASE)/release.hash $(LATE_RELEASE)/banned.txt
 $(ECO_DIR)/views/views.done: private VIEWS_RELEASE = $(LATE_RELEASE)
+
+# the project's own checks of each level, every one run even when another fails
+LEVEL_CHECKS = scan-shift power-check xprop-check
+ECO_CHECKS = CHECKS_NETLIST=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def CHECKS_DB=$(ECO_DIR)/final.odb \
+  CHECKS_OUT=$(ECO_DIR)/checks CHECKS_RELEASE=$(LATE_RELEASE) SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_OUT=$(ECO_DIR)/scan
+.PHONY: own-checks eco-own-checks
+own-checks:
+	$(MAKE) -k check-final slvt-check checks-bad-inputs $(LEVEL_CHECKS) SCAN_NETLIST=$(BUILD_DIR)/final.v
+
+eco-own-checks:
+	$(MAKE) -k eco-checks banned-cell-check-bad-input $(LEVEL_CHECKS) $(ECO_CHECKS)

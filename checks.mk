@@ -5,6 +5,8 @@ CHECKS_OUT ?= $(BUILD_DIR)/checks
 CHECKS_NETLIST ?= $(BUILD_DIR)/$(CHECKS_STAGE).v
 CHECKS_DB ?= $(BUILD_DIR)/$(CHECKS_STAGE).odb
 CHECKS_DEF ?= $(BUILD_DIR)/$(CHECKS_STAGE).def
+# a late kit release, whose Liberty and extraction rules the power check then takes instead of the kit's
+CHECKS_RELEASE ?=
 # placement estimates until the design is routed, then extraction
 POWER_PARASITICS ?= $(if $(filter placed cts,$(CHECKS_STAGE)),placement,extract)
 POWER_DIR = $(CHECKS_OUT)/power
@@ -84,7 +86,7 @@ $(POWER_DIR)/idle.saif: $(POWER_DIR)/idle/sim scripts/saif_from_vcd.py
 
 # power_report: scripts/power.tcl on the workload and the idle activity $(1), with reports and log in $(2)
 power_report = POWER_DB=$(CHECKS_DB) POWER_PARASITICS=$(POWER_PARASITICS) POWER_WORKLOAD_SAIF=$(POWER_DIR)/workload.saif \
-  POWER_IDLE_SAIF=$(1) POWER_OUT=$(2) openroad -no_init -exit -threads 4 scripts/power.tcl > $(2)/power.log 2>&1
+  POWER_IDLE_SAIF=$(1) POWER_OUT=$(2) POWER_RELEASE=$(CHECKS_RELEASE) $(OPENROAD) scripts/power.tcl > $(2)/power.log 2>&1
 
 power-check: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
 	$(call power_report,$(POWER_DIR)/idle.saif,$(POWER_DIR)) || (tail -20 $(POWER_DIR)/power.log; exit 1)

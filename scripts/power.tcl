@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source eco/report.tcl
 
 proc fail {message} {
   puts "POWER FAIL $message"
@@ -19,7 +20,14 @@ set idle_saif [required POWER_IDLE_SAIF]
 set out_dir [required POWER_OUT]
 set sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : $sdc_func}]
 set limit 0.15
-foreach file [list $database $workload_saif $idle_saif $sdc] {
+
+# the ECO build is measured with the late release's Liberty and extraction rules
+set rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(POWER_RELEASE)] && $::env(POWER_RELEASE) ne ""} {
+  set lib_dir $::env(POWER_RELEASE)/lib/NLDM
+  set rules $::env(POWER_RELEASE)/rcx_patterns.rules
+}
+foreach file [list $database $workload_saif $idle_saif $sdc $rules] {
   if {![file readable $file]} {
     fail "$file is missing"
   }
@@ -38,6 +46,7 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/$macro_master.lib
 
 read_db $database
+require_timing_views $lib_dir
 read_sdc $sdc
 
 # parasitics
@@ -46,7 +55,7 @@ if {$parasitics eq "placement"} {
   estimate_parasitics -placement
 } elseif {$parasitics eq "extract"} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   write_spef $out_dir/power.spef
   read_spef $out_dir/power.spef
 } elseif {[file readable $parasitics]} {
@@ -125,7 +134,7 @@ puts "workload standard-cell power [milliwatts $workload_cells] mW\
 puts "idle power [milliwatts $idle_total] mW\
   (cells [milliwatts [expr {$idle_total - [dict get $idle Macro] - [dict get $idle Pad]}]], macros [milliwatts [dict get $idle Macro]])"
 puts "ratio [format %.2f [expr {$ratio * 100}]]% against [format %.0f [expr {$limit * 100}]]%, $workload_pins pins annotated,\
-  $open_pins open outputs propagated, parasitics $parasitics"
+  $open_pins open outputs propagated, parasitics $parasitics, Liberty $lib_dir"
 if {$ratio > $limit} {
   fail "idle power is [format %.2f [expr {$ratio * 100}]]% of the workload's standard-cell power"
 }
