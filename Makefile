@@ -21,7 +21,7 @@ define content_hash
 endef
 
 .PHONY: synth floorplan pdn place timing-place check-place ci-place synth-ways8 cts timing-cts route repair closure timing-route \
-  final gds check-final signoff FORCE
+  final gds check-final FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -233,14 +233,6 @@ scan-shift: $(SCAN_NETLIST)
 	vvp -n $(SCAN_OUT)/sim $(SCAN_LENGTHS) $(SCAN_ARGS) | tee $(SCAN_OUT)/run.log | tail -3
 	grep -q "^SCAN PASS" $(SCAN_OUT)/run.log
 
-# the full sign-off from a clean checkout: every stage to the GDS and the views, the sign-off command in both
-# modes, and the project's own checks; every part runs, and the target fails where any of them fails
-signoff: gds views-frozen $(BUILD_DIR)/reports/final.png
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
-
 include scripts/unit_cells.mk
 include eco/late_release.mk
 include scripts/clock_report.mk
@@ -265,3 +257,32 @@ own-checks:
 
 eco-own-checks:
 	$(MAKE) -k eco-checks banned-cell-check-bad-input $(LEVEL_CHECKS) $(ECO_CHECKS)
+
+# The sign-off command on a level as it stands, with the folders of the make variables. Each run empties its
+# --out folder. SIGNOFF_ONLY names groups or checks for a partial run while working.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_VARS_snoop_filter = -D build=$(BUILD_DIR)
+SIGNOFF_VARS_snoop_filter-eco = -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -D release=$(LATE_RELEASE)
+signoff-run-%:
+	signoff run signoff/$*.toml $(SIGNOFF_VARS_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+
+# Sign-off of both levels from a clean checkout. Once the frozen level's GDS is written, its sign-off run
+# goes on beside the ECO, and the ECO's own run starts as soon as the ECO's GDS is written, so that the two
+# runs of over two hours overlap. Every part runs, and the target fails where any of them fails. The runs
+# are separate make calls with no prerequisites, so that make -n prints them and no two make processes
+# rebuild the same stage at once.
+.PHONY: signoff
+signoff: gds $(BUILD_DIR)/reports/final.png
+	status=0; \
+	$(MAKE) signoff-run-snoop_filter & runs=$$!; \
+	if $(MAKE) eco-build; then \
+	  $(MAKE) signoff-run-snoop_filter-eco & runs="$$runs $$!"; \
+	  $(MAKE) -k eco-own-checks views || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	$(MAKE) -k own-checks || status=1; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	exit $$status

@@ -11,10 +11,11 @@ PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/
 PLATFORM_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: eco eco-replace eco-before eco-setup eco-hold eco-after eco-final eco-gds eco-checks eco-networks \
+.PHONY: eco eco-build eco-replace eco-before eco-setup eco-hold eco-after eco-final eco-gds eco-checks eco-networks \
   eco-networks-bad-input eco-test
 
-eco: eco-before eco-after eco-gds eco-checks
+eco: eco-build eco-checks
+eco-build: eco-before eco-after eco-gds
 eco-replace: $(ECO_DIR)/replaced.odb
 eco-before: $(ECO_DIR)/reports/before.done
 eco-setup: $(ECO_DIR)/setup.odb
