@@ -187,8 +187,17 @@ eco-after      ``eco/timing.tcl``   times ``repaired.odb`` at SS and at FF      
 eco-final      ``eco/final.tcl``    fill, netlist and DEF                            ``final.odb``
 eco-gds        KLayout              GDS from the DEF, as in the flow                 ``final.gds``
 eco-checks     own checks           banned cells and SLVT share of the result        ``checks/``
+eco-build      all but the checks
 eco            all of the above
 =============  ===================  ===============================================  ==================
+
+``make eco-own-checks`` runs ``eco-checks`` and, on the ECO's netlist, the
+idle power check with the release's Liberty and extraction rules, the
+scan shift through the eight chains and the check for unknown outputs
+after reset, with their reports under ``checks/`` and ``scan/``.
+``make views`` writes the hand-off views of the ECO build
+(Integration notes, Views), and ``make signoff`` takes both levels through
+the sign-off command and these checks.
 
 An SLVT clock gate is replaced by the LVT gate of the same drive, and a
 0.33x cell by the next larger drive of its function at the same threshold

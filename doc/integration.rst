@@ -3,7 +3,9 @@ Integration notes
 
 The snoop filter is delivered as a hard block with its GDS, LEF abstract,
 Liberty timing model, netlist, parasitics at the slow and fast corners and
-constraints.
+constraints (see `Views`_).
+They are taken from the ECO build, in which the late kit release is
+applied to the frozen final layout (Late kit release, ECO stages).
 This page lists what the surrounding tile must provide.
 
 Clocks and resets
@@ -153,4 +155,61 @@ Protocol
 --------
 
 The L2 controller and the mesh stop must follow the contracts in
-:doc:`interface` (Contract with the L2, Contract with the mesh).
+Interface (Contract with the L2, Contract with the mesh).
+
+Views
+-----
+
+``make views`` writes the views of the ECO build to
+``build/snoop_filter-eco/views/``.
+Each is written from the ECO's final database by an OpenROAD session of
+its own, with the late release's Liberty and extraction rules.
+
+==========================  ====================================  =======
+file                        view                                  corner
+                                                                  or mode
+==========================  ====================================  =======
+``snoop_filter.gds``        layout                                all
+``snoop_filter.lef``        abstract                              all
+``snoop_filter.v``          netlist without fill and tap cells    all
+``snoop_filter.SS.spef``    parasitics                            SS
+``snoop_filter.FF.spef``    parasitics                            FF
+``snoop_filter.SS.lib``     timing model, mode ``func``           SS
+``snoop_filter.FF.lib``     timing model, mode ``func``           FF
+``snoop_filter.func.sdc``   constraints                           func
+``snoop_filter.shift.sdc``  constraints                           shift
+==========================  ====================================  =======
+
+The GDS holds the kit's cells as instances and each macro as an empty
+cell, which the tile fills from the macro's own layout.
+The release has one set of extraction rules, so the two SPEF files carry
+the same parasitics and the corners differ only in their Liberty.
+
+Each timing model is written in a session that loads its corner alone,
+because with both corners loaded the fast model takes the slow
+clock-to-output.
+The model is timed with ``scan_en`` low and without the input drivers of
+the SDC, because ``write_timing_model`` counts a driving cell's delay into
+every arc and the tile times its own drivers into the model's pin
+capacitance.
+Its setup, hold and clock-to-output values are taken at an ideal
+transition on the input and clock pins.
+
+The constraints are those of each mode as sign-off reads them, written
+after the extracted parasitics of both corners are read.
+Each port budget refers to the clock pin of the register nearest the mean
+clock arrival (``-reference_pin``), and the drivers and loads of
+`Port timing`_ are kept.
+
+The macro has a typical view only, which is read into both corners with
+the 10% derate that sign-off applies to such a view (Specification, Stage
+timing).
+Every figure that rests on that view is an estimate.
+Inside the block this is the slack at SS and FF of each path that starts
+or ends at a macro pin.
+No path from an input port reaches a macro pin and none from a macro pin
+reaches an output port (run ``eco-views``), so the timing models take from
+the view only the input capacitance of the macro clock pins on the clock
+tree.
+The 3 mW of each macro in `Power`_ is the specification's figure for an
+access every cycle and does not come from the view.

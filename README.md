@@ -129,8 +129,10 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   win it back by threshold-voltage swaps alone (run `eco-trial`, +10.0 ps
   at SS). They ran on the layout of run `fifth-pass-repair`, not on a
   signed-off database, and only the timing and frozen groups of the
-  ECO's sign-off have run; its DRC, LVS, power, IR drop, views and the
-  rest have not. The frozen layout holds no banned cell, so the
+  ECO's sign-off have run; its DRC, LVS, power, IR drop and the rest
+  have not. The views and the project's own checks ran on its result
+  (run `eco-views`), and all but idle power passed, which fails with
+  15.95% on the tree of run `fifth-pass-repair`. The frozen layout holds no banned cell, so the
   replacement step has run only on a small test case. The frozen flow
   keeps +11.5 ps at SS (run `sixth-pass`, flow extraction), not the
   25 ps that the plan wanted.
@@ -187,9 +189,20 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, rumur for `make model`, and the
 | `make clock-report`, `make unit-cells` | insertion delay and skew at the port registers; cells by unit on the synthesised netlist |
 | `make late-release`, `make late-rc-timing`, `make banned-cell-check` | the kit's late release derived under `build/late_release/`, timing of a routed database at its RC, and the check that no banned cell remains |
 | `make eco` | the late-release ECO stages on the frozen final database, under `build/snoop_filter-eco/`; `signoff run signoff/snoop_filter-eco.toml` judges the result |
-| `make views` | the hand-off views under `build/snoop_filter/views/`: GDS, netlist, abstract LEF, SDC, and SPEF and Liberty timing model for SS and FF |
-| `make signoff` | every stage to GDS and the views, `signoff run` in both modes, and the project's own checks (routed floorplan, scan shift, idle power, SLVT share, unknown outputs, each also on its bad input) |
+| `make views` | the hand-off views of the ECO build under `build/snoop_filter-eco/views/`: GDS, netlist, abstract LEF, SPEF and Liberty timing model for SS and FF, and SDC for modes func and shift (Integration notes, Views); `make views-frozen` writes the same views of the frozen level with the kit's files |
+| `make own-checks`, `make eco-own-checks` | the project's own checks of the frozen level (routed floorplan, scan shift, idle power, SLVT share, unknown outputs, each also on its bad input) and of the ECO build (banned cells, SLVT share, idle power with the release's Liberty and rules, scan shift, unknown outputs, and the banned-cell check on its bad input) |
+| `make signoff` | both levels from a clean checkout: the frozen level to GDS with `signoff run signoff/snoop_filter.toml` and its own checks, then the late release, the ECO with `signoff run signoff/snoop_filter-eco.toml`, its own checks and its views |
 | `make model-test` | the Python reference model's tests |
 | `make model` | the Murphi models (outside CI) |
+
+`make signoff` starts the frozen level's sign-off run as soon as its GDS
+is written, and the ECO's run as soon as the ECO's GDS is written, so
+that the two runs overlap. Each runs at `-j 4` (`SIGNOFF_JOBS`) into its
+own folder under `build/signoff/`, and the project's own checks and the
+views run beside them. Every part whose
+inputs were built runs, and the target fails if any part fails. `make
+signoff-run-snoop_filter` and `make signoff-run-snoop_filter-eco` run one
+level's sign-off on what is built, and `SIGNOFF_ONLY` restricts them to
+some groups. The whole chain has not yet run from a clean checkout.
 
 The test command is `make ci`.
