@@ -21,7 +21,7 @@ define content_hash
 endef
 
 .PHONY: synth floorplan pdn place timing-place check-place ci-place synth-ways8 cts timing-cts route repair closure timing-route \
-  final gds views check-final signoff FORCE
+  final gds check-final FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -37,7 +37,6 @@ closure: $(BUILD_DIR)/closed.odb
 timing-route: $(BUILD_DIR)/reports/routed.timing.txt
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(BUILD_DIR)/views/views.done
 
 # netlists and DEFs are written beside their databases
 $(BUILD_DIR)/placed.v $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb ;
@@ -125,18 +124,24 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $${FLOW_HOME:-/opt/orfs/flow}/util/def2stream.py \
 	  > $(BUILD_DIR)/logs/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/gds.log; exit 1)
 
-# hand-off views: abstract, netlist and constraints, then parasitics and a timing model for each corner in a
-# session of its own
-$(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl constraints/func.sdc $(KIT) $(BACK_END) FORCE
+# Hand-off views of a level, a session each: abstract and netlist, then parasitics and a timing model for each
+# corner, then the constraints of each mode on those parasitics. The ECO build's views are made by the same
+# rules with the late release (VIEWS_RELEASE, below).
+VIEW_SESSIONS = abstract SS FF func shift
+.PRECIOUS: %/views.hash
+%/views.hash: %/final.odb %/final.gds flow/views.tcl eco/report.tcl constraints/func.sdc constraints/shift.sdc $(KIT) \
+    $(BACK_END) FORCE
 	$(content_hash)
-$(BUILD_DIR)/views/views.done: $(BUILD_DIR)/views.hash
-	$(TIMED) $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/views.log; exit 1)
-	for corner in SS FF; do \
-	  CORNER=$$corner $(TIMED) $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || \
-	    { tail -20 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
+%/views/views.done: %/views.hash
+	@mkdir -p $*/logs
+	for view in $(VIEW_SESSIONS); do \
+	  VIEW=$$view BUILD_DIR=$* LATE_RELEASE=$(VIEWS_RELEASE) /usr/bin/time -f "$@ $$view: %e s, %M KB peak" -a \
+	    -o $*/logs/runtime.txt $(OPENROAD) flow/views.tcl > $*/logs/views_$$view.log 2>&1 || \
+	    { tail -20 $*/logs/views_$$view.log; exit 1; }; \
 	done
-	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/snoop_filter.gds
+	cp $*/final.gds $*/views/snoop_filter.gds
 	touch $@
+	ls -l $*/views
 
 $(BUILD_DIR)/reports/final.checks.txt: $(BUILD_DIR)/final.odb scripts/check_floorplan.py flow/settings.tcl $(BACK_END)
 	python3 scripts/check_floorplan.py --routed $(BUILD_DIR)/final.def > $@.new || (cat $@.new; exit 1)
@@ -216,31 +221,68 @@ include checks.mk
 
 # scan shift through every chain of the placed netlist (Icarus, about ten minutes)
 SCAN_NETLIST ?= $(BUILD_DIR)/placed.v
+SCAN_OUT ?= $(BUILD_DIR)/scan
 SCAN_LENGTHS = $(shell awk '!/^\#/ && $$3 != "scan_lockup" {n[$$1]++} END {for (c = 0; c < 8; c++) printf "+length%d=%d ", c, n[c]}' \
   $(BUILD_DIR)/reports/scan_chains.txt)
 .PHONY: scan-shift
 scan-shift: $(SCAN_NETLIST)
-	mkdir -p $(BUILD_DIR)/scan
-	$(PYTHON) scripts/vt_models.py $(BUILD_DIR)/scan/cells.v
-	iverilog -g2012 -o $(BUILD_DIR)/scan/sim -s scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
-	  $(BUILD_DIR)/scan/cells.v rtl/sim/fakeram7_256x256.sv > $(BUILD_DIR)/scan/compile.log 2>&1
-	vvp -n $(BUILD_DIR)/scan/sim $(SCAN_LENGTHS) $(SCAN_ARGS) | tee $(BUILD_DIR)/scan/run.log | tail -3
-	grep -q "^SCAN PASS" $(BUILD_DIR)/scan/run.log
-
-# the full sign-off from a clean checkout: every stage to the GDS and the views, the sign-off command in both
-# modes, and the project's own checks; every part runs, and the target fails where any of them fails
-.PHONY: own-checks
-own-checks: check-final
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
-	$(MAKE) power-check slvt-check xprop-check checks-bad-inputs
-
-signoff: gds views $(BUILD_DIR)/reports/final.png
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+	mkdir -p $(SCAN_OUT)
+	$(PYTHON) scripts/vt_models.py $(SCAN_OUT)/cells.v
+	iverilog -g2012 -o $(SCAN_OUT)/sim -s scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
+	  $(SCAN_OUT)/cells.v rtl/sim/fakeram7_256x256.sv > $(SCAN_OUT)/compile.log 2>&1
+	vvp -n $(SCAN_OUT)/sim $(SCAN_LENGTHS) $(SCAN_ARGS) | tee $(SCAN_OUT)/run.log | tail -3
+	grep -q "^SCAN PASS" $(SCAN_OUT)/run.log
 
 include scripts/unit_cells.mk
 include eco/late_release.mk
 include scripts/clock_report.mk
 include eco/eco.mk
+
+# hand-off views of the ECO build, and of the frozen level
+.PHONY: views views-frozen
+views: $(ECO_DIR)/views/views.done
+views-frozen: $(BUILD_DIR)/views/views.done
+$(BUILD_DIR)/views.hash:
+$(ECO_DIR)/views.hash: private HASH_EXTRA = release $(LATE_RELEASE)
+$(ECO_DIR)/views.hash: $(LATE_RELEASE)/release.hash $(LATE_RELEASE)/banned.txt
+$(ECO_DIR)/views/views.done: private VIEWS_RELEASE = $(LATE_RELEASE)
+
+# the project's own checks of each level, every one run even when another fails
+LEVEL_CHECKS = scan-shift power-check xprop-check
+ECO_CHECKS = CHECKS_NETLIST=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def CHECKS_DB=$(ECO_DIR)/final.odb \
+  CHECKS_OUT=$(ECO_DIR)/checks CHECKS_RELEASE=$(LATE_RELEASE) SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_OUT=$(ECO_DIR)/scan
+.PHONY: own-checks eco-own-checks
+own-checks:
+	$(MAKE) -k check-final slvt-check checks-bad-inputs $(LEVEL_CHECKS) SCAN_NETLIST=$(BUILD_DIR)/final.v
+
+eco-own-checks:
+	$(MAKE) -k eco-checks banned-cell-check-bad-input $(LEVEL_CHECKS) $(ECO_CHECKS)
+
+# The sign-off command on a level as it stands, with the folders of the make variables. Each run empties its
+# --out folder. SIGNOFF_ONLY names groups or checks for a partial run while working.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_VARS_snoop_filter = -D build=$(BUILD_DIR)
+SIGNOFF_VARS_snoop_filter-eco = -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -D release=$(LATE_RELEASE)
+signoff-run-%:
+	signoff run signoff/$*.toml $(SIGNOFF_VARS_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+
+# Sign-off of both levels from a clean checkout. Once the frozen level's GDS is written, its sign-off run
+# goes on beside the ECO, and the ECO's own run starts as soon as the ECO's GDS is written, so that the two
+# runs of over two hours overlap. Every part runs, and the target fails where any of them fails. The runs
+# are separate make calls with no prerequisites, so that make -n prints them and no two make processes
+# rebuild the same stage at once.
+.PHONY: signoff
+signoff: gds $(BUILD_DIR)/reports/final.png
+	status=0; \
+	$(MAKE) signoff-run-snoop_filter & runs=$$!; \
+	if $(MAKE) eco-build; then \
+	  $(MAKE) signoff-run-snoop_filter-eco & runs="$$runs $$!"; \
+	  $(MAKE) -k eco-own-checks views || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	$(MAKE) -k own-checks || status=1; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	exit $$status
