@@ -34,9 +34,14 @@ but idle power.
 Since then the block's supply feed is given as bumps over its M9 straps,
 and with that feed static IR drop fails on the grid of both runs
 (11.06% on VDD, 15.54% on VSS, run `ir-sources`).
-The grid of commit 5cff946 joins the macro columns to their neighbours
-and gives 1.39% and 1.52% in a trial on the grid alone (run `grid-join`),
-but no full layout has been built on it yet.
+The grid of commit 5cff946 joins the macro columns to their neighbours.
+A trial with the cells' powers of the last sign-off on the placement of
+the clean build gives 0.97% on VDD and 1.21% on VSS with 90% of the power
+placed (run `grid-join`), but no full layout on it has been signed off
+yet.
+A clean `make signoff` of commit 96ff8b9 is under way (see Open); its
+tree stage aligns the clock on a wire rc fitted to the extracted layout
+and ends with a loop on port skew (run `port-skew`).
 Each remaining miss stands in `signoff/pending` with its figure and cause.
 The figures below come from run `fifth-pass-repair` (sign-off) or
 `sixth-pass` (the flow and the project's checks) as each row says.
@@ -109,11 +114,16 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 - The tree of run `sixth-pass` trades port skew for idle power: with
   every balance chain behind its gate, the clk port registers spread to
   74.96 ps from their mean at SS (the reset register the latest), against
-  62.5 ps allowed and 52.1 ps on the tree of run `fifth-pass-repair`. The
-  port registers sit 36.9 ps late as a group (`make clock-report`): the
-  tree aligns the free registers to the median arrival of the gated ones,
-  and sign-off measures from the mean of all registers. The tree script
-  at the head of the repository still aligns to the median.
+  62.5 ps allowed and 52.1 ps on the tree of run `fifth-pass-repair`.
+  The cause is the estimate that the tree is aligned with (run
+  `port-skew`): at the platform's M5 clock rc it put the port registers
+  23 ps early against extraction, so the tree that read 47 ps at the tree
+  stage signed off at 75 ps. Commit 96ff8b9 aligns on a third of M5's
+  resistance, which fits the extracted arrivals best (rms 10.7 ps against
+  16.8 ps), and ends the tree stage with a loop that measures port skew as
+  sign-off does and takes alignment buffers out or adds them. On the
+  clean build's tree the loop brought the estimate from 63.3 to 38.2 ps
+  at SS. No layout with it has been routed yet.
 - Static IR drop with the bump feed (run `ir-sources`): the grid
   generator ended every M8 strap at the last M9 strap of its net, so each
   macro column was a grid of its own below the north band, and a column
@@ -122,7 +132,8 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   and 2 then share theirs) and joins the edge columns' VSS straps to the
   channels; the VDD straps of the edge columns still meet their channel's
   only in the north band, so the bump map must put a VDD bump over each
-  edge column (doc/integration.rst, Power). DRC and sign-off have not run
+  edge column (doc/integration.rst, Power). The trial with the cells
+  (run `grid-join`) gives 0.97% and 1.21%; DRC and sign-off have not run
   on the new grid.
 - The late release: the frozen layout loses 36.6 ps of setup at its RC
   (run `late-rc-timing`), and the ECO stages (`make eco`, doc/eco.rst)
@@ -143,7 +154,7 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   at 20 ps, and most of the 15,727 hold buffers of run `sixth-pass` sit on
   scan inputs (11,495). The scan stitch of commit 7e32b51 keeps each clock
   gate's flops together on a chain, which cuts neighbours under different
-  gates from 6,017 to 521; no layout has been built with it yet.
+  gates from 6,017 to 521. The clean build is the first layout with it.
 - The climb of a macro tap that misses its lead target now goes back to
   the tap with the largest lead (commit fef8cbc); on the tree of run
   `sixth-pass` every bank met the target on the way up, and no register
@@ -158,9 +169,13 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   Interface, "Clocks, resets and test", gives 200 MHz with no tolerance.
 - `make signoff` has not run from a clean checkout to the end since the
   first pass; runs `fourth-pass-repair` to `sixth-pass` reused earlier
-  checkpoints (`make -o`). The flow takes about 2.7 h to the end of the
-  clock tree stage, 2.4 h to route, 2.3 h to repair and 2.6 h for the
-  sign-off at 8 jobs, about 10 h in all.
+  checkpoints (`make -o`). A clean build started from a fresh clone at
+  commit def9438; its synthesis, floorplan, power grid and placement are
+  kept, since their inputs are the same at commit 96ff8b9, and it runs on
+  from the tree stage at 96ff8b9. The flow takes about 2.7 h to the end
+  of the clock tree stage, 2.4 h to route, 2.3 h to repair and 2.6 h for
+  the sign-off at 8 jobs, about 10 h in all. An interrupted `make
+  signoff` goes on from the first stage whose inputs' content changed.
 - CI misses its aim of 20 minutes from a clean clone with an empty HOME.
   Commit 7db4770 took 55 m 52 s and passed, run under `nice -n 10` on the
   shared 15-core machine at a load average of 15.8 at the start and 11.2
