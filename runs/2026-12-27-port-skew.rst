@@ -108,8 +108,23 @@ early gates, and accepted a change that drew the setting register in
 without raising the worst figure reached 36.4 ps after seven changes, at
 about a minute per trial, and was not kept.
 
-Expected at sign-off: 38.2 ps estimated, with the regional error of the
-fit in the design's favour at both ends, since bank 3 comes out earlier
-and bank 0 later than estimated.
-This is not a sign-off figure.
-The clean build reruns the tree stage at commit 96ff8b9.
+Clean build
+-----------
+
+The clean build then ran the tree stage at commit 96ff8b9, with the
+fitted rc for every alignment step.
+The tree came out with less port skew before the loop (45.1 ps against
+63.3 ps), and the loop took two buffers out:
+
+.. code-block:: text
+
+   port skew: 2869 clk port registers, latest +45.1 ps at SS (u_ingress.g_bank[1].snoop_head[54]$_DFF_P_/CLK), earliest -15.1 ps at SS (u_egress.g_bank[1].count[0]$_SDFF_PP0_/CLK)
+   port skew, change 0: latest +33.9 ps at SS (u_ingress.g_bank[1].snoop_head[54]$_DFF_P_/CLK), earliest -20.3 ps at SS (u_ingress.g_bank[0].g_snoop_position[7].set[3]$_DFF_P_/CLK)
+   port skew, change 1: latest +26.1 ps at SS (u_csr.report[72]$_DFF_P_/CLK), earliest -33.4 ps at SS (u_ingress.g_bank[0].g_snoop_position[7].set[3]$_DFF_P_/CLK)
+   port skew: 2 alignment buffers taken out, 0 added on port register nets
+
+The estimate leaves 29 ps to the limit.
+The fit's regional error lies in the design's favour at the earliest
+registers, since bank 0 came out later than estimated on run
+``sixth-pass``.
+This is not a sign-off figure; the routed layout gives that.
