@@ -7,6 +7,40 @@ set ::clock_tree_built 1
 read_sdc $sdc_flow
 set_dont_use [concat $dont_use $place_dont_use]
 
+# The tree stage's last slew pass stops after a fixed number of rounds, and on the tree of commit 96ff8b9
+# it stopped while still splitting: a BUFx12 was left driving one register 155 um away, at 168 ps and with
+# 100 ps of hold behind it. A clock pin over the target whose driver has no other load gets a buffer
+# halfway along the wire, until none is left.
+estimate_parasitics -placement
+set clock_repeaters 0
+for {set round 0} {$round < 4} {incr round} {
+  set slow [lmap pin [all_registers -clock_pins] {
+    expr {[get_property $pin slew_max] > $clock_slew_target ? $pin : [continue]}
+  }]
+  set repeated 0
+  foreach pin $slow {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+      [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+    insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [list $pin] -location $location \
+      -buffer_name clock_repeat_$clock_repeaters
+    [$iterm getNet] setSigType CLOCK
+    incr clock_repeaters
+    incr repeated
+  }
+  puts "clock pins over the slew target, round $round: [llength $slow], $repeated repeated"
+  if {!$repeated} break
+  estimate_parasitics -placement
+}
+if {$clock_repeaters} {
+  detailed_placement
+}
+
 # global route, judged before the detailed router starts
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
