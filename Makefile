@@ -104,7 +104,7 @@ $(BUILD_DIR)/closure.hash: $(BUILD_DIR)/repaired.odb flow/closure.tcl flow/slack
 $(BUILD_DIR)/closed.odb: $(BUILD_DIR)/closure.hash
 	$(TIMED) $(OPENROAD) flow/closure.tcl > $(BUILD_DIR)/logs/closure.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/closure.log; exit 1)
 
-$(BUILD_DIR)/final.hash: $(BUILD_DIR)/closed.odb flow/final.tcl $(KIT) $(BACK_END) FORCE
+$(BUILD_DIR)/final.hash: $(BUILD_DIR)/closed.odb flow/final.tcl flow/grid_joins.tcl $(KIT) $(BACK_END) FORCE
 	$(content_hash)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash
 	$(TIMED) $(OPENROAD) flow/final.tcl > $(BUILD_DIR)/logs/final.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/final.log; exit 1)

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/kit.tcl
 read_db $build_dir/closed.odb
+source flow/grid_joins.tcl
 
 # every row filled, taps kept
 filler_placement $fill_masters
