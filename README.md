@@ -35,13 +35,18 @@ Since then the block's supply feed is given as bumps over its M9 straps,
 and with that feed static IR drop fails on the grid of both runs
 (11.06% on VDD, 15.54% on VSS, run `ir-sources`).
 The grid of commit 5cff946 joins the macro columns to their neighbours.
-A trial with the cells' powers of the last sign-off on the placement of
-the clean build gives 0.97% on VDD and 1.21% on VSS with 90% of the power
-placed (run `grid-join`), but no full layout on it has been signed off
-yet.
-A clean `make signoff` of commit 96ff8b9 is under way (see Open); its
-tree stage aligns the clock on a wire rc fitted to the extracted layout
-and ends with a loop on port skew (run `port-skew`).
+Its joins broke the m8 and v8 rules at every column edge that faces a
+channel (run `grid-drc`, a trial of the flow's deck before sign-off), so
+the final stage draws them again (commit 0b4737a); the deck then finds
+nothing beyond the rules that stock blocks break too.
+An IR trial with the last sign-off's instance powers on the clean build's
+placement gives 1.03% on VDD and 1.84% on VSS with those joins and 90% of
+the power placed, against 2.5%, but no full layout on the new grid has
+been signed off yet.
+A clean `make signoff` is under way (see Open); its tree stage aligns the
+clock on a wire rc fitted to the extracted layout and ends with a loop on
+port skew (run `port-skew`), and its route stage gives far clock pins a
+repeater (run `clean-pass`).
 Each remaining miss stands in `signoff/pending` with its figure and cause.
 The figures below come from run `fifth-pass-repair` (sign-off) or
 `sixth-pass` (the flow and the project's checks) as each row says.
@@ -101,6 +106,7 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | power, sign-off | reported | 73.7 mW on the workload at TT, macros at 3 mW each | second-pass |
 | static IR drop | at most 2.5% per rail | fail with the bump feed of the integration notes: 11.06% VDD, 15.54% VSS (with every M9 strap fed, 1.01% and 0.46%) | ir-sources, on fifth-pass-repair |
 | | | grid of commit 5cff946, grid alone with the macros at 3 mW: 1.39% VDD, 1.52% VSS (trial, not sign-off) | grid-join |
+| | | joins of the final stage (commit 0b4737a), clean build placed, 90% of the power: 1.03% VDD, 1.84% VSS (trial, not sign-off) | grid-drc |
 | clock insertion delay, port-register skew | reported (`make clock-report`) | clk 431 to 618 ps at SS and 267 to 372 ps at FF; port registers within 52 ps (SS) and 24 ps (FF) of their mean; hclk 401 to 578 ps and 217 to 305 ps, AHB-Lite port registers within 73 and 43 ps | fifth-pass-repair |
 | setup at the late release's RC | 0 ps after the ECO | -33.8 ps at SS on the frozen layout, 17 endpoints, hold still met (+12.5 ps at FF) | late-rc-timing, on fifth-pass-repair |
 | | | after the ECO stages: +10.0 ps at SS, hold +12.5 ps at FF, by 29 threshold-voltage swaps with no cell moved and no net routed; sign-off's timing group and frozen check pass with the release's Liberty and rules (`signoff/snoop_filter-eco.toml`) | eco-trial, on fifth-pass-repair |
@@ -133,8 +139,16 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   channels; the VDD straps of the edge columns still meet their channel's
   only in the north band, so the bump map must put a VDD bump over each
   edge column (doc/integration.rst, Power). The trial with the cells
-  (run `grid-join`) gives 0.97% and 1.21%; DRC and sign-off have not run
-  on the new grid.
+  (run `grid-join`) gave 0.97% and 1.21%. A trial of the flow's DRC deck
+  then found 32,863 markers outside the stock rules at the column edges
+  that face a channel (run `grid-drc`): the grid stage had carried the
+  macro grid's 40 nm m8 boxes along with the straps, and its joining vias
+  fell 32 nm from the channel straps' own cut rows. The final stage now
+  takes those shapes out and draws 316 joins on VSS that land on stack
+  pads or take a via 90 nm clear of other m8, which leaves no marker
+  outside the stock rules and 1.84% on VSS in the IR trial. The grid stage
+  still draws the old joins, since changing it would restart the clean
+  build from placement. Sign-off has not run on the new grid.
 - The late release: the frozen layout loses 36.6 ps of setup at its RC
   (run `late-rc-timing`), and the ECO stages (`make eco`, doc/eco.rst)
   win it back by threshold-voltage swaps alone (run `eco-trial`, +10.0 ps
