@@ -96,14 +96,17 @@ proc legalize {} {
 
 # The hold repair comes last and is judged after legalisation, since in run fifth-pass the slew repair and
 # legalisation after it took FF hold from +15 ps to -0.9 ps. It can also stop with endpoints left (RSZ-0064),
-# and a second call then fixes them.
+# and a second call then goes on, until the margin that the reroute needs is met (run clean-pass stopped
+# at +3.1 ps when the calls ended at positive slack).
 for {set call 0} {$call < $repair_hold_calls} {incr call} {
   if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $route_hold_buffers \
     -max_passes $route_hold_passes} message]} {
     puts "hold repair stopped: $message"
   }
   legalize
-  if {[sta::worst_slack_cmd min] >= 0} break
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "hold repair call %d: worst hold %.1f ps" $call $hold]
+  if {$hold >= $repair_hold_margin} break
 }
 check_placement -verbose
 
