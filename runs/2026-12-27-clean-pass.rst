@@ -5,10 +5,11 @@ One ``make signoff`` from a fresh clone with an empty build folder, at
 pinned thread counts.
 The clone was made at commit def9438, and synthesis, floorplan, power
 grid and placement ran there.
-The clone was then brought to commit 96ff8b9 and later f3faf2b.
-Neither commit changes an input of those four stages, so their content
-hashes held and they were kept; the tree stage ran at 96ff8b9 and the
-route stage and everything after it at f3faf2b.
+The clone was then brought to commits 96ff8b9, f3faf2b and 3e7e21b.
+None of them changes an input of those four stages, so their content
+hashes held and they were kept; the tree stage ran at 96ff8b9, the route
+stage at f3faf2b, and the repair stage and everything after it at
+3e7e21b.
 Placement is the first with the scan stitch that keeps each clock gate's
 flops together (commit 7e32b51), and the grid is the one that joins the
 macro columns (commit 5cff946).
@@ -25,6 +26,7 @@ power grid        324       3.1 GB
 placement         2,133     1.9 GB
 clock tree        4,148     3.3 GB
 tree repair       418       3.0 GB
+route             6,952     21.9 GB
 ================  ========  ===========
 
 Clock tree
@@ -71,3 +73,54 @@ repair then leaves -59 ps; a second call reaches +9.3 ps against the
 The repair stage makes up to three calls.
 The round limit of the tree's slew pass itself has not been changed,
 since that would have restarted the tree stage of this build.
+
+Route
+-----
+
+The repeater step of commit f3faf2b added three clock repeaters in three
+rounds.
+Global routing ended with no overflow, and the repair at global-route
+parasitics took setup from -58.5 to -13.2 ps and hold from -108.8 to
+-67.0 ps with 408 buffers and 1,282 hold buffers, within the 90 ps that
+detailed routing starts from.
+The detailed router reached no violation in its eighth iteration
+(37,611, 8,084, 7,052, 302, 15, 4, 4, 0), 1,138,492 um of wire, in
+6,952 s at 21.9 GB.
+
+``make clock-report`` on the routed database with the repair stage's
+extraction gives the port skew that sign-off measures:
+
+.. code-block:: text
+
+   corner SS, mode func: routed.odb, constraints/func.sdc, routed.repair.spef
+   clock  group                    registers   min ps   max ps  mean ps  skew ps   off ps
+   clk    all registers                14448    367.1    566.1    455.3    132.0     74.0
+   clk    port registers                2861    369.9    536.4    433.4    100.1     54.3
+   clk    mesh (north)                  1756    369.9    499.3    430.8     65.7     54.3
+   clk    l2 (west)                     1099    370.6    536.4    437.6     99.6     53.8
+   clk    scan (east)                      7    402.5    493.6    447.0     23.6     20.2
+
+=======  ======================  ==================  =============
+corner   ``sixth-pass``, final   this run, routed    limit
+=======  ======================  ==================  =============
+SS       74.96 ps                54.3 ps             62.5 ps
+FF       34.1 ps                 44.7 ps             62.5 ps
+=======  ======================  ==================  =============
+
+The port registers now sit 22 ps early as a group at SS, where the tree
+stage's estimate had them at +26.1 ps at the latest and -33.4 ps at the
+earliest, so on this tree the fitted rc errs the other way by about
+20 ps.
+Mode shift gives the same 54.3 ps at SS.
+
+Repair
+------
+
+The first repair run took setup at SS from -105.5 to +7.0 ps and hold
+from -32.0 to +3.1 ps at SS and from -29.9 to +5.7 ps at FF with 876
+hold buffers, and then stopped, since its loop of hold calls ended at
+positive slack and not at the 20 ps margin that the full reroute needs.
+Commit 3e7e21b makes the calls go on to the margin, and the repair stage
+was started again from the routed database.
+The repair, closure and final stages had not finished when this record
+was written.
