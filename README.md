@@ -128,8 +128,11 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   resistance, which fits the extracted arrivals best (rms 10.7 ps against
   16.8 ps), and ends the tree stage with a loop that measures port skew as
   sign-off does and takes alignment buffers out or adds them. On the
-  clean build's tree the loop brought the estimate from 63.3 to 38.2 ps
-  at SS. No layout with it has been routed yet.
+  clean build the tree came out at 45.1 ps estimated and the loop took it
+  to 33.4 ps; after routing, `make clock-report` gives 54.3 ps at SS and
+  44.7 ps at FF (run `clean-pass`), inside the 62.5 ps limit but not yet
+  signed off. On that tree the port registers came out 22 ps early as a
+  group, so the fitted rc errs the other way by about 20 ps there.
 - Static IR drop with the bump feed (run `ir-sources`): the grid
   generator ended every M8 strap at the last M9 strap of its net, so each
   macro column was a grid of its own below the north band, and a column
@@ -183,13 +186,23 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   Interface, "Clocks, resets and test", gives 200 MHz with no tolerance.
 - `make signoff` has not run from a clean checkout to the end since the
   first pass; runs `fourth-pass-repair` to `sixth-pass` reused earlier
-  checkpoints (`make -o`). A clean build started from a fresh clone at
-  commit def9438; its synthesis, floorplan, power grid and placement are
-  kept, since their inputs are the same at commit 96ff8b9, and it runs on
-  from the tree stage at 96ff8b9. The flow takes about 2.7 h to the end
-  of the clock tree stage, 2.4 h to route, 2.3 h to repair and 2.6 h for
-  the sign-off at 8 jobs, about 10 h in all. An interrupted `make
-  signoff` goes on from the first stage whose inputs' content changed.
+  checkpoints (`make -o`). The clean build of run `clean-pass` started
+  from a fresh clone at commit def9438. Its synthesis, floorplan, power
+  grid and placement are kept, since no later commit changes their
+  inputs; the tree stage ran at 96ff8b9, the route stage at f3faf2b, and
+  the repair stage was started again at 3e7e21b after the first run
+  stopped its hold calls at +3.1 ps instead of the 20 ps margin. Route
+  ended with no overflow and no DRC violation. Repair, closure, final,
+  the ECO and both sign-off runs have not finished. The flow takes about
+  2.7 h to the end of the clock tree stage, 2 h to route, 2.3 h to
+  repair and 2.6 h for the sign-off at 8 jobs, about 10 h in all. An
+  interrupted `make signoff` goes on from the first stage whose inputs'
+  content changed.
+- The tree stage's last slew pass stops after a fixed number of rounds,
+  and on the clean build it stopped while still splitting, which left a
+  register 155 um from its leaf buffer (168 ps of clock slew and 100 ps of
+  hold). The route stage now gives such pins a repeater (commit f3faf2b);
+  the round limit in the tree stage has not been changed.
 - CI misses its aim of 20 minutes from a clean clone with an empty HOME.
   Commit 7db4770 took 55 m 52 s and passed, run under `nice -n 10` on the
   shared 15-core machine at a load average of 15.8 at the start and 11.2
