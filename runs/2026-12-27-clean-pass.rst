@@ -87,6 +87,11 @@ The detailed router reached no violation in its eighth iteration
 (37,611, 8,084, 7,052, 302, 15, 4, 4, 0), 1,138,492 um of wire, in
 6,952 s at 21.9 GB.
 
+.. image:: pictures/2026-12-27-clean-pass-routed.png
+   :width: 50%
+
+The picture is drawn by flow/picture.py from the routed DEF.
+
 ``make clock-report`` on the routed database with the repair stage's
 extraction gives the port skew that sign-off measures:
 
