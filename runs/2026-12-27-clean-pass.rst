@@ -126,6 +126,14 @@ from -32.0 to +3.1 ps at SS and from -29.9 to +5.7 ps at FF with 876
 hold buffers, and then stopped, since its loop of hold calls ended at
 positive slack and not at the 20 ps margin that the full reroute needs.
 Commit 3e7e21b makes the calls go on to the margin, and the repair stage
-was started again from the routed database.
-The repair, closure and final stages had not finished when this record
-was written.
+was started again from the routed database:
+
+.. code-block:: text
+
+   hold repair call 0: worst hold 3.1 ps
+   hold repair call 1: worst hold 16.3 ps
+   hold repair call 2: worst hold 20.0 ps
+
+The three calls added 876, 115 and 6 hold buffers.
+The repair's reroute, and the closure and final stages, had not finished
+when this record was written.
