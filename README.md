@@ -191,9 +191,11 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   grid and placement are kept, since no later commit changes their
   inputs; the tree stage ran at 96ff8b9, the route stage at f3faf2b, and
   the repair stage was started again at 3e7e21b after the first run
-  stopped its hold calls at +3.1 ps instead of the 20 ps margin. Route
-  ended with no overflow and no DRC violation. Repair, closure, final,
-  the ECO and both sign-off runs have not finished. The flow takes about
+  stopped its hold calls at +3.1 ps instead of the 20 ps margin; the
+  second run reached 20.0 ps in three calls, with setup at +7.0 ps before
+  its reroute. Route ended with no overflow and no DRC violation. The
+  repair's reroute, closure, final, the ECO and both sign-off runs have
+  not finished. The flow takes about
   2.7 h to the end of the clock tree stage, 2 h to route, 2.3 h to
   repair and 2.6 h for the sign-off at 8 jobs, about 10 h in all. An
   interrupted `make signoff` goes on from the first stage whose inputs'
