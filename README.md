@@ -83,6 +83,7 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 | hold in shift mode | 0 ps | the same figures as in mode func; setup met | fifth-pass-repair |
 | slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | sixth-pass |
 | macro clock lead at FF | at least 30 ps | 43.2 to 85.8 ps (placement parasitics, after the tree and its repair), no hold buffer before a macro pin | trunk-tree |
+| | | miss: 26.7 ps for bank 0 and 43.6 to 58.4 ps for the others (placement parasitics, after the tree and its repair), 40 hold buffers before macro pins | clean-pass |
 | snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, 6db06e2 |
 | update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, 6db06e2 |
 | snoop latency, uncontended | at most 7 cycles | 6 | bench `latency`, 6db06e2 |
