@@ -138,14 +138,15 @@ M9 straps of their net, so such a column drew that rail's current down its
 own M9 straps from the north band, about 200 um away.
 
 Since commit 5cff946 the M8 straps over the macros run to the edges of
-their column, so the straps of banks 1 and 2 join at their seam, and the
-``VSS`` straps of the edge columns cross the halo to the first ``VSS``
-strap of the next channel.
-With this feed and 3 mW on every macro, an analysis of the power-grid
-database alone (run ``grid-join``) gives 1.39% on ``VDD`` and 1.52% on ``VSS``, against 16.1%
-and 21.9% before the change; the standard cells were not loaded in that
-analysis, and the sign-off figure on a full layout with this grid is still
-to come.
+their column, so the straps of banks 1 and 2 join at their seam.
+At each column edge that faces a channel, 79 ``VSS`` straps cross the
+halo to the first ``VSS`` strap of the channel (commit 0b4737a), each
+ending over a stack pad of that strap or on a strap via of its own.
+An analysis with the instance powers of the last sign-off power check
+on the placement of run ``clean-pass`` gives 1.03% on ``VDD`` and 1.84%
+on ``VSS`` with 90% of the power placed (run ``grid-drc``), where the
+same analysis gives sign-off's 11.06% on the old grid; the sign-off
+figure on a full layout with this grid is still to come.
 The ``VDD`` straps of the edge columns still meet those of their channel
 only in the north band, so the bump map must put a ``VDD`` bump over each
 edge column (over bank 0 between x = 2 and 35 um, over bank 3 between
