@@ -4,7 +4,11 @@ WAYS ?= 12
 export DESIGN_JSON BUILD_DIR WAYS
 export TMPDIR := /tmp
 
-OPENROAD := openroad -no_init -exit -threads 4
+# Threads of every flow session, pinned, since a stage repeats exactly only at one count. The landing checks
+# (ci, below) run the flow at four beside the function group.
+FLOW_THREADS ?= 12
+export FLOW_THREADS
+OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 TIMED = /usr/bin/time -f "$@: %e s, %M KB peak" -a -o $(BUILD_DIR)/logs/runtime.txt
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 DESIGN_INPUTS = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], d["inc"], d.get("defines"))' \
@@ -16,7 +20,7 @@ BACK_END = flow/settings_back_end.tcl
 # each stage hashes the content of its inputs and reruns only when the hash changes
 define content_hash
 @mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-@{ echo "ways $(WAYS) $(HASH_EXTRA)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+@{ echo "ways $(WAYS) threads $(FLOW_THREADS) $(HASH_EXTRA)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -197,8 +201,9 @@ SIGNOFF_CONFIG = signoff/snoop_filter.toml
 
 # After placement the timing, the checks, the early sign-off and the refusal test each read only the placed
 # database, so they run side by side. At make -j 6 on 16 cores: 8 jobs for the function group and 4 threads
-# for the flow (flow/settings.tcl) until placement ends, then 4 each for the timing, the checks and the early
-# sign-off, and one each for the picture and the refusal test.
+# for the flow until placement ends, then 4 each for the timing, the checks and the early sign-off, and one
+# each for the picture and the refusal test.
+ci: FLOW_THREADS = 4
 ci: ci-function ci-model ci-place ci-early ci-floorplan-refusal
 
 ci-function:

@@ -2,9 +2,8 @@ source flow/settings.tcl
 source flow/kit.tcl
 
 # repair settings
-set repair_threads 4
-# the detailed router is the longest step, so it takes more threads
-set repair_route_threads 8
+set repair_threads $threads
+set repair_route_threads $route_threads
 set repair_spef $build_dir/routed.repair.spef
 set repair_setup_moves vt_swap,sizeup
 set repair_setup_passes 10

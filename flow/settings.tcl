@@ -4,7 +4,8 @@ set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : 
 set ways [expr {[info exists ::env(WAYS)] ? $::env(WAYS) : 12}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/snoop_filter"}]
 set report_dir $build_dir/reports
-set threads 4
+# the Makefile pins the count (FLOW_THREADS)
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 12}]
 
 # kit
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]

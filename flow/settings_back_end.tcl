@@ -48,8 +48,8 @@ set hold_repair_buffers 8
 set hold_repair_passes 20
 
 # routing
-# the detailed router runs longest, so it takes eight threads
-set route_threads 8
+# the detailed router takes as many threads as the other stages; at twelve it needs about 26 GB
+set route_threads $threads
 # m1 holds the cell pins and rails, so signals route from m2
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
