@@ -369,10 +369,16 @@ proc repeat_load {inst} {
   return 1
 }
 
+# The pass ends when a round changes nothing. Each round grows a buffer by one size or halves its loads or
+# its wire, so a far load takes a round for each halving on top of the sizes: with the sizes plus two rounds,
+# the pass of run clean-pass stopped while still splitting and left a 155 um leaf wire. The bound only
+# stops a pass that doesn't settle, and then says so.
 set split_count 0
+set clock_slew_rounds 24
 proc settle_clock_slew {} {
   set sizes $::free_sizes
-  for {set round 0} {$round < [llength $sizes] + 2} {incr round} {
+  set settled 0
+  for {set round 0} {$round < $::clock_slew_rounds} {incr round} {
     set tree {}
     foreach clock {clk hclk} {
       lappend tree {*}[tree_buffers [[$::block findBTerm $clock] getNet] 1]
@@ -394,8 +400,14 @@ proc settle_clock_slew {} {
       }
     }
     puts "clock buffers, round $round: $grown of [llength $tree] grown, $split split"
-    if {!$grown && !$split} break
+    if {!$grown && !$split} {
+      set settled 1
+      break
+    }
     estimate_parasitics -placement
+  }
+  if {!$settled} {
+    puts "clock slew pass not settled after $::clock_slew_rounds rounds"
   }
 }
 settle_clock_slew
