@@ -93,13 +93,25 @@ $(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb flow/route.tcl constraints/func.sd
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.hash
 	$(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/route.log; exit 1)
 
-$(BUILD_DIR)/repair.hash: $(BUILD_DIR)/routed.odb flow/repair.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) $(BACK_END) FORCE
+$(BUILD_DIR)/repair.hash: $(BUILD_DIR)/routed.odb flow/repair.tcl flow/changed_nets.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) $(BACK_END) FORCE
 	$(content_hash)
-# the routed database is extracted in a session of its own, which the repair then reads
+# The routed database is extracted in a session of its own, which the repair then reads. The repair's
+# database is routed in sessions of their own: while the router stops on a kept pin without access point
+# (DRT-1231), that pin's net joins the nets routed again and the route starts over; the last session, or
+# the one after a route that failed otherwise, routes every net again.
 $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.hash
 	REPAIR_EXTRACT=1 $(TIMED) $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/logs/repair_extract.log 2>&1 || \
 	  (tail -20 $(BUILD_DIR)/logs/repair_extract.log; exit 1)
 	$(TIMED) $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/logs/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/repair.log; exit 1)
+	rm -f $(BUILD_DIR)/reports/repair.access_pins.txt
+	all=0; for session in 1 2 3 all; do \
+	  if [ $$all = 1 ] && [ $$session != all ]; then continue; fi; \
+	  log=$(BUILD_DIR)/logs/repair_route_$$session.log; \
+	  if REPAIR_ROUTE=$$session $(TIMED) $(OPENROAD) flow/repair.tcl > $$log 2>&1; then tail -12 $$log; exit 0; fi; \
+	  tail -5 $$log; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+	  if [ -n "$$pins" ]; then echo "$$pins" >> $(BUILD_DIR)/reports/repair.access_pins.txt; else all=1; fi; \
+	done; exit 1
 
 # threshold-voltage swaps for the last setup misses after the reroute, with the repair's extraction
 $(BUILD_DIR)/closure.hash: $(BUILD_DIR)/repaired.odb flow/closure.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) \
@@ -265,7 +277,7 @@ eco-own-checks:
 
 # The sign-off command on a level as it stands, with the folders of the make variables. Each run empties its
 # --out folder. SIGNOFF_ONLY names groups or checks for a partial run while working.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_VARS_snoop_filter = -D build=$(BUILD_DIR)
 SIGNOFF_VARS_snoop_filter-eco = -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -D release=$(LATE_RELEASE)

@@ -1,26 +1,11 @@
-# a threshold-voltage swap keeps the footprint
-proc footprint {inst} {
-  regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
-  return $name
-}
-
-proc physical {inst} {
-  regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]
-}
-
-proc place_of {inst} {
-  list [footprint $inst] {*}[$inst getLocation] [$inst getOrient]
-}
+source flow/changed_nets.tcl
 
 # Edits that move a cell or change its footprint run inside an incremental global route, on rows cleared of
 # fill, with the placement of every cell recorded first.
 set editing 0
 proc start_edits {} {
   if {$::editing} return
-  set ::placed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::placed [$inst getName] [place_of $inst]
-  }
+  set ::placed [record_places]
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
   set_global_routing_layer_adjustment [join $::signal_layers -] $::route_adjustment
   global_route -start_incremental
@@ -28,21 +13,9 @@ proc start_edits {} {
   set ::editing 1
 }
 
-# cells that kept their place and footprint are locked, so only new and resized cells move
+# only new and resized cells move
 proc legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::placed $name] && [dict get $::placed $name] eq [place_of $inst] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changed $::placed
   check_placement -verbose
 }
 
@@ -56,17 +29,7 @@ proc route_changed {stage} {
     close $summary
     return 0
   }
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[physical $inst] || ([dict exists $::placed $name] && [dict get $::placed $name] eq [place_of $inst])} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
+  set changed [changed_nets $::placed]
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

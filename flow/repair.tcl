@@ -11,6 +11,91 @@ set repair_hold_calls 3
 # share of instances, checked after repair
 set repair_slvt_limit 0.35
 
+# The stage runs in three kinds of session: the extraction of the routed database (REPAIR_EXTRACT), the
+# repair, which writes its database unrouted, and the detailed route of the nets that the repair changed
+# (REPAIR_ROUTE), which make runs again while the router stops on a kept pin without access.
+source flow/changed_nets.tcl
+set repair_unrouted $build_dir/repair_unrouted.odb
+set access_pins $report_dir/repair.access_pins.txt
+
+# The port budgets refer to the register nearest the mean clock arrival, which the SDC picks with the
+# parasitics loaded when it is read. Sign-off reads its SPEF first; with the SDC first the flow picked
+# another register, 13.6 ps away, and passed input paths that sign-off failed (run fifth-pass). The SPEF
+# is read again after the SDC, whose port loads it would otherwise miss.
+proc load_timing {spef} {
+  foreach corner [list $::setup_corner $::hold_corner] {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::sdc_flow
+  set_dont_use $::dont_use
+  foreach corner [list $::setup_corner $::hold_corner] {
+    read_spef -corner $corner $spef
+  }
+}
+source flow/slack_report.tcl
+
+if {[info exists ::env(REPAIR_ROUTE)]} {
+  read_db $repair_unrouted
+  source flow/rc.tcl
+  set block [ord::get_db_block]
+  # a kept net with a pin that the router found without access point in an earlier session is routed again
+  # too, and the last session routes every net again
+  set more {}
+  if {[file exists $access_pins]} {
+    set stream [open $access_pins]
+    foreach pin [split [read $stream] \n] {
+      if {$pin eq ""} continue
+      if {[regexp {^PIN/(.+)$} $pin -> port]} {
+        set term [$block findBTerm $port]
+      } else {
+        set term [$block findITerm $pin]
+      }
+      if {$term eq "NULL"} {
+        error "pin $pin of $access_pins is not in the database"
+      }
+      set net [$term getNet]
+      dict set more [$net getName] $net
+    }
+    close $stream
+  }
+  if {$::env(REPAIR_ROUTE) eq "all"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set more [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $more {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "route session $::env(REPAIR_ROUTE): kept nets routed again: $destroyed"
+  set_thread_count $repair_route_threads
+  detailed_route -output_drc $report_dir/repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set stream [open $report_dir/repair.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  if {$violations} {
+    write_db $build_dir/repair_unfinished.odb
+    error "detailed route left $violations violations, see $report_dir/repair.drc.rpt"
+  }
+  write_db $build_dir/repaired.odb
+  write_def $build_dir/repaired.def
+
+  # timing after the route, against the repair's own figures, gives the drift that the margins must cover
+  set_thread_count $repair_threads
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/repaired.spef
+  load_timing $build_dir/repaired.spef
+  report_slack repair routed
+  exit
+}
+
 read_db $build_dir/routed.odb
 source flow/rc.tcl
 set_thread_count $repair_threads
@@ -34,33 +119,9 @@ if {[info exists ::env(REPAIR_EXTRACT)]} {
   exit
 }
 
-# The port budgets refer to the register nearest the mean clock arrival, which the SDC picks with the
-# parasitics loaded when it is read. Sign-off reads its SPEF first; with the SDC first the flow picked
-# another register, 13.6 ps away, and passed input paths that sign-off failed (run fifth-pass). The SPEF
-# is read again after the SDC, whose port loads it would otherwise miss.
-foreach corner [list $setup_corner $hold_corner] {
-  read_spef -corner $corner $repair_spef
-}
-set ::clock_tree_built 1
-read_sdc $sdc_flow
-set_dont_use $dont_use
-foreach corner [list $setup_corner $hold_corner] {
-  read_spef -corner $corner $repair_spef
-}
-
-source flow/slack_report.tcl
+load_timing $repair_spef
 report_slack repair before
-
-# a threshold-voltage swap keeps the footprint
-proc footprint {inst} {
-  regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
-  return $name
-}
-
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [footprint $inst]
-}
+set places [record_places]
 
 # slew, then setup by threshold voltage and size in place, then hold by buffers
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -76,23 +137,6 @@ repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes $repair_setup_passes \
   -sequence $repair_setup_moves -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
-# cells that kept their footprint are locked, so only new and resized cells move
-proc legalize {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::before_cells $name] && [dict get $::before_cells $name] eq [footprint $inst] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # The hold repair comes last and is judged after legalisation, since in run fifth-pass the slew repair and
 # legalisation after it took FF hold from +15 ps to -0.9 ps. It can also stop with endpoints left (RSZ-0064),
 # and a second call then goes on, until the margin that the reroute needs is met (run clean-pass stopped
@@ -102,7 +146,7 @@ for {set call 0} {$call < $repair_hold_calls} {incr call} {
     -max_passes $route_hold_passes} message]} {
     puts "hold repair stopped: $message"
   }
-  legalize
+  legalize_changed $places
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "hold repair call %d: worst hold %.1f ps" $call $hold]
   if {$hold >= $repair_hold_margin} break
@@ -122,42 +166,24 @@ if {$share >= $repair_slvt_limit} {
 }
 report_slack repair after
 
-# Every net is routed again on its guides: the old ones where its pins stayed, new ones where they changed.
-# Three ways of routing only the changed nets failed. With the kept nets' guides cleared the router
-# stalled on shorts (run fourth-pass); rerouting also the kept nets near new cells, and keeping both
-# wires and guides of every other net (run sixth-pass-repair), each stopped on a kept pin without access
-# (DRT-1231).
-global_route -end_incremental -guide_file $build_dir/repair.guide
-set changed 0
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] eq "NULL"} {
-    incr changed
-    continue
+# Only the nets with a new, moved or resized cell on them lose their wires and are routed again, on the
+# guides of the incremental global route; every other net keeps its wires. Run clean-pass routed every net
+# again, since three earlier ways of routing only the changed nets had failed: with the kept
+# nets' guides cleared the router stalled on shorts (run fourth-pass), and rerouting also the kept nets near
+# new cells, or keeping both wires and guides of every other net (run sixth-pass-repair), each stopped on a
+# kept pin without access (DRT-1231). Such a pin's net now loses its wires in the next route session.
+set changed [changed_nets $places]
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
 }
-puts "nets changed by the repair: $changed, kept nets routed again: $rerouted"
-
-set_thread_count $repair_route_threads
-detailed_route -output_drc $report_dir/repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
-set stream [open $report_dir/repair.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-if {$violations} {
-  write_db $build_dir/repair_unfinished.odb
-  error "detailed route left $violations violations, see $report_dir/repair.drc.rpt"
+global_route -end_incremental -guide_file $build_dir/repair.guide
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
 }
-write_db $build_dir/repaired.odb
-write_def $build_dir/repaired.def
-
-# timing after the reroute, against the figures above, gives the drift that the margins must cover
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/repaired.spef
-foreach corner [list $setup_corner $hold_corner] {
-  read_spef -corner $corner $build_dir/repaired.spef
-}
-report_slack repair routed
+puts "nets changed by the repair: [dict size $changed], nets without wires: $unrouted of [llength [$block getNets]]"
+write_db $repair_unrouted
