@@ -24,11 +24,11 @@ eco-after: $(ECO_DIR)/reports/after.done
 eco-final: $(ECO_DIR)/final.odb
 eco-gds: $(ECO_DIR)/final.gds
 
-# One session a stage, at three threads. The start database is never a prerequisite, so that make can't
+# One session a stage, at six threads. The start database is never a prerequisite, so that make can't
 # take the flow's rules to rebuild it, and its content enters the hash instead.
 eco_session = mkdir -p $(ECO_DIR)/logs; LATE_RELEASE=$(LATE_RELEASE) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
   ECO_SDC=$(ECO_SDC) $(2) /usr/bin/time -f "$(1): %e s, %M KB peak" -a -o $(ECO_DIR)/logs/runtime.txt \
-  nice -n 10 openroad -no_init -exit -threads 3 $(3) > $(ECO_DIR)/logs/$(1).log 2>&1 || \
+  nice -n 10 openroad -no_init -exit -threads 6 $(3) > $(ECO_DIR)/logs/$(1).log 2>&1 || \
   { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
 
 # replacement of banned instances, and routing of the nets whose pins moved

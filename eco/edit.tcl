@@ -45,14 +45,24 @@ proc route_changed {stage} {
     return 0
   }
 
-  # the detailed router loads the whole design, so a large block waits for memory
-  set stream [open /proc/meminfo]
-  regexp {MemAvailable:\s+(\d+)} [read $stream] -> available_kb
-  close $stream
-  if {[llength [$block getInsts]] > $::eco_route_small && $available_kb < $::eco_route_free_gb * 1048576} {
-    write_db $::eco_dir/$stage.unrouted.odb
-    error [format "%d nets to route and %.1f GB available, under the %d GB that the router may need" \
-      [dict size $changed] [expr {$available_kb / 1048576.0}] $::eco_route_free_gb]
+  # The detailed router loads the whole design, so a large block waits for memory, since the frozen level's
+  # sign-off runs beside the ECO.
+  set waited 0
+  while 1 {
+    set stream [open /proc/meminfo]
+    regexp {MemAvailable:\s+(\d+)} [read $stream] -> available_kb
+    close $stream
+    if {[llength [$block getInsts]] <= $::eco_route_small || $available_kb >= $::eco_route_free_gb * 1048576} break
+    if {$waited >= $::eco_route_wait_minutes} {
+      write_db $::eco_dir/$stage.unrouted.odb
+      error [format "%d nets to route and %.1f GB available after %d minutes, under the %d GB that the router may need" \
+        [dict size $changed] [expr {$available_kb / 1048576.0}] $waited $::eco_route_free_gb]
+    }
+    after 60000
+    incr waited
+  }
+  if {$waited} {
+    puts "waited $waited minutes for memory before routing"
   }
   set_thread_count $::threads
   detailed_route -output_drc $::report_dir/$stage.drc.rpt -droute_end_iter $::route_iterations -verbose 1

@@ -1,5 +1,6 @@
 source flow/settings.tcl
-set threads 3
+# beside the frozen level's sign-off run, which takes six jobs
+set threads 6
 
 proc env_or {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -37,3 +38,4 @@ set eco_slvt_limit 0.35
 # detailed router starts
 set eco_route_small 10000
 set eco_route_free_gb 28
+set eco_route_wait_minutes 90
