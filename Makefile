@@ -4,8 +4,7 @@ WAYS ?= 12
 export DESIGN_JSON BUILD_DIR WAYS
 export TMPDIR := /tmp
 
-# Threads of every flow session, pinned, since a stage repeats exactly only at one count. The landing checks
-# (ci, below) run the flow at four beside the function group.
+# threads of every flow session, pinned, since a stage repeats exactly only at one count
 FLOW_THREADS ?= 12
 export FLOW_THREADS
 OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
@@ -211,15 +210,13 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/snoop_filter.toml
 .PHONY: ci ci-function ci-model ci-early ci-floorplan-refusal model-test
 
-# After placement the timing, the checks, the early sign-off and the refusal test each read only the placed
-# database, so they run side by side. At make -j 6 on 16 cores: 8 jobs for the function group and 4 threads
-# for the flow until placement ends, then 4 each for the timing, the checks and the early sign-off, and one
-# each for the picture and the refusal test.
-ci: FLOW_THREADS = 4
+# The function group runs at 3 jobs beside the flow, which takes the full build's 12 threads. After placement
+# the timing, the checks, the early sign-off and the refusal test each read only the placed database, so
+# they run side by side.
 ci: ci-function ci-model ci-place ci-early ci-floorplan-refusal
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci-function
 
 model-test ci-model:
 	$(PYTHON) -m pytest -q tests
