@@ -137,3 +137,26 @@ was started again from the routed database:
 The three calls added 876, 115 and 6 hold buffers.
 The repair's reroute, and the closure and final stages, had not finished
 when this record was written.
+
+After the record
+----------------
+
+The build went on after this record was written, and the machine was
+replaced before the next session, so its logs and databases are lost.
+These figures were read off its logs while it ran:
+
+========================================  ==========================
+step                                      result
+========================================  ==========================
+repair stage, with its full reroute       7,670.6 s, 24.0 GB peak
+repair, before the reroute                setup +7.0 ps, hold +20.0 ps at SS and FF
+repair, after the reroute (extracted)     setup +1.0 ps, hold +13.6 ps at SS and +12.8 ps at FF
+closure (493 s)                           setup +7.7 ps, hold +13.6 ps at SS and +12.4 ps at FF, 112 SLVT
+final                                     316 grid joins, grid connected, 112,253 instances, SLVT 0.10%
+========================================  ==========================
+
+The full reroute took 6.0 ps of setup and 6.4 to 7.2 ps of hold.
+Sign-off had passed lock, size, structure, design, equiv, grid, bench,
+placement, coverage, gatesim, rtl, mutants and crossings when the session
+ended; timing, clocks, electrical, power, IR drop, routing, DRC and LVS
+had not finished, and the ECO had reached its setup stage.

@@ -201,22 +201,26 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   repair and 2.6 h for the sign-off at 8 jobs, about 10 h in all. An
   interrupted `make signoff` goes on from the first stage whose inputs'
   content changed.
-- The tree stage's last slew pass stops after a fixed number of rounds,
-  and on the clean build it stopped while still splitting, which left a
-  register 155 um from its leaf buffer (168 ps of clock slew and 100 ps of
-  hold). The route stage now gives such pins a repeater (commit f3faf2b);
-  the round limit in the tree stage has not been changed.
-- CI misses its aim of 20 minutes from a clean clone with an empty HOME.
-  Commit 7db4770 took 55 m 52 s and passed, run under `nice -n 10` on the
-  shared 15-core machine at a load average of 15.8 at the start and 11.2
-  at the end (7e5a392 took 25 m 16 s alone on the machine). The function
-  group (8 jobs, done after 11 minutes) ran beside synthesis, floorplan
-  and power grid (13.5 minutes together) and placement (36 m 11 s), and
-  the placed timing, placement checks, early sign-off and refusal test
-  then ran side by side in 6 m 8 s. In a timed run of the same placement,
-  25 of its 36 minutes went to the first timing-driven iteration of global
-  placement, which uses little more than one core, so the aim can't be
-  met without a change to the placement stage.
+- The tree stage's last slew pass used to stop after a fixed number of
+  rounds, and on the clean build of run `clean-pass` it stopped while
+  still splitting, which left a register 155 um from its leaf buffer
+  (168 ps of clock slew and 100 ps of hold). Since commit ea9c7cc it runs
+  until a round changes nothing; on the build of run `rebuild` it settled
+  in its eighth round, with two splits in each of the two rounds after the
+  old limit. The route stage's repeaters for single far pins (commit
+  f3faf2b) still found two register pins over the slew target on this
+  tree and added three repeaters in two rounds, as on the tree of run
+  `clean-pass`, and the tree repair left the same -100.4 ps of hold, so
+  the longer pass did not remove that far pin.
+- CI misses its aim of 20 minutes from a clean clone with an empty HOME,
+  by less than before. Commit 5cd8206 took 25 m 19 s and passed, under
+  `nice -n 5` beside the tree stage of the full build (a load of about
+  three). The flow now runs at the full build's 12 threads and the
+  function group at 3 jobs beside it (done after about 15 minutes).
+  Synthesis, floorplan and power grid took 5.5 minutes, placement
+  17 m 14 s and the placed checks 2.4 minutes. The placed database is
+  bit for bit the one of the full build. Commit 7db4770 took 55 m 52 s,
+  with placement at 4 threads for 36 minutes.
 
 ## Use
 
