@@ -73,3 +73,70 @@ The clock lead of the macros at FF after the tree repair, with placement
 parasitics, is 25.3 ps for bank 0 (26.7 ps in run ``clean-pass``) and
 42.1 to 58.4 ps for the others, against 30 ps, with 40 hold buffers before
 macro pins.
+
+Route
+-----
+
+Global routing ended with no overflow (M3 the fullest at 35%).
+The repair at global-route parasitics took setup from -42.1 to -19.4 ps
+and hold from -107.9 to -66.4 ps, with 254 setup and 1,064 hold buffers.
+The detailed router reached no violation in six iterations (30,412,
+7,818, 6,798, 361, 21, 0) in 22 minutes at 22.3 GB, 1,138,319 um of
+wire; the whole stage took 2,391 s, against 6,952 s in run
+``clean-pass``.
+
+Repair
+------
+
+The repair on the routed database took setup at SS from -65.5 to
++15.5 ps, and three hold calls reached the 20 ps margin:
+
+.. code-block:: text
+
+   hold repair call 0: worst hold 14.7 ps
+   hold repair call 1: worst hold 18.2 ps
+   hold repair call 2: worst hold 20.0 ps
+   nets changed by the repair: 15753, nets without wires: 16594 of 114008
+
+The calls added 850, 119 and 5 hold buffers.
+This is the first repair that routes only the nets with a new, moved or
+resized cell (commit ed61f2d).
+Its first route session stopped in the detailed router's third
+iteration on a kept pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ingress.g_bank\[3\].g_update_older\[0\].older\[0\]$_DFFE_PP_/SE does not have access point
+
+The second session took that pin's net into the route as well and
+reached no violation in seven iterations (10,169, 1,188, 973, 28, 2, 2,
+0), in 11.5 minutes at 19.5 GB.
+The stage took 2,372 s in all (extraction 55 s, repair 463 s, the failed
+route session 783 s, the second one with its extraction 1,071 s), against
+7,671 s with the full reroute of run ``clean-pass``.
+
+The reroute of the changed nets moved timing more than the full reroute
+had:
+
+==================  ==============  ==============  =================================
+figure              before route    after route     full reroute, run ``clean-pass``
+==================  ==============  ==============  =================================
+setup at SS         +15.5 ps        -8.2 ps         +7.0 to +1.0 ps
+hold at SS          +20.1 ps        +12.5 ps        +20.0 to +13.6 ps
+hold at FF          +20.0 ps        +6.5 ps         +20.0 to +12.8 ps
+==================  ==============  ==============  =================================
+
+The setup miss after the route is the enable of the address gate of bank
+3 (``u_bank3.u_gate_address.u_cell/ENA``, one endpoint), and the worst
+hold at FF is a scan hop from bank 2 to bank 1,
+``u_bank2.g_third_macro.u_sram2.write_data[228]`` to
+``u_bank1.g_decode[10].u_decode.codeword[21]/SI``, whose capture clock
+comes 69 ps after its launch clock.
+Why the changed nets drift further than a full reroute is not yet
+known; the 20 ps hold margin covered it with 6.5 ps left.
+
+Closure
+-------
+
+Threshold-voltage swaps took setup to +5.1 ps at SS (191 s); hold stayed
+at +12.5 ps at SS and +6.5 ps at FF, and the design has 92 SLVT cells.
