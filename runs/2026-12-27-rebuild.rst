@@ -23,7 +23,14 @@ power grid        139           324             3.1 GB
 placement         1,153         2,133           1.9 GB
 clock tree        1,725         4,148           3.6 GB
 tree repair       172           418             2.9 GB
+route             2,391         6,952           22.9 GB
+repair            2,372         7,671           20.2 GB
+closure           191           493             6.1 GB
+final             182           not recorded    3.2 GB
+GDS               24            not recorded    1.9 GB
 ================  ============  ==============  ===========
+
+The frozen level took 2 h 23 min from the clean clone to its GDS.
 
 The placed database is the same file, bit for bit, as the one that CI
 built from a clean clone at the same thread count (SHA-256 2b9382be).
@@ -140,3 +147,19 @@ Closure
 
 Threshold-voltage swaps took setup to +5.1 ps at SS (191 s); hold stayed
 at +12.5 ps at SS and +6.5 ps at FF, and the design has 92 SLVT cells.
+
+Final
+-----
+
+The final stage took the grid stage's joins out again (17,076 m8 boxes
+and 3,960 vias) and drew 316 VSS joins, 172 of them on stack pads, and
+both rails are connected.
+The layout has 111,800 instances besides taps and fillers: 78,549 RVT,
+33,147 LVT, 92 SLVT (0.08%) and the 12 macros.
+The routed floorplan check gives a core of 256.39 x 359.10 um at 1.401:1
+and 53.4% utilization, and eight scan chains of 1,830 or 1,831 flops.
+
+.. image:: pictures/2026-12-27-rebuild-final.png
+   :width: 50%
+
+The picture is drawn by flow/picture.py from the final DEF.

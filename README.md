@@ -233,7 +233,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, rumur for `make model`, and the
 |---|---|
 | `make ci` | the CI checks: sign-off of design, bench, mutants and coverage; the model's tests; synthesis, floorplan, power grid and placement with the floorplan check and `signoff run --early` |
 | `make synth floorplan pdn place cts route final gds` | one flow stage each, with checkpoints under `build/snoop_filter/` |
-| `make repair` | timing repair on the routed database with extracted parasitics, then every net routed again on its guides |
+| `make repair` | timing repair on the routed database with extracted parasitics, then the nets with a new, moved or resized cell routed again (a kept net whose pin the router finds without access joins them in a second session, and a last session routes every net) |
 | `make closure` | threshold-voltage swaps for the last setup misses after the repair's reroute, with no change of footprint or wire; the final stage reads its database |
 | `make clock-report`, `make unit-cells` | insertion delay and skew at the port registers; cells by unit on the synthesised netlist |
 | `make late-release`, `make late-rc-timing`, `make banned-cell-check` | the kit's late release derived under `build/late_release/`, timing of a routed database at its RC, and the check that no banned cell remains |
@@ -246,12 +246,19 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, rumur for `make model`, and the
 
 `make signoff` starts the frozen level's sign-off run as soon as its GDS
 is written, and the ECO's run as soon as the ECO's GDS is written, so
-that the two runs overlap. Each runs at `-j 4` (`SIGNOFF_JOBS`) into its
+that the two runs overlap. Each runs at `-j 6` (`SIGNOFF_JOBS`) into its
 own folder under `build/signoff/`, and the project's own checks and the
 views run beside them. Every part whose
 inputs were built runs, and the target fails if any part fails. `make
 signoff-run-snoop_filter` and `make signoff-run-snoop_filter-eco` run one
 level's sign-off on what is built, and `SIGNOFF_ONLY` restricts them to
-some groups. The whole chain has not yet run from a clean checkout.
+some groups.
+
+Every flow stage runs at 12 threads (`FLOW_THREADS`), and the ECO stages
+at 6 beside the frozen level's sign-off. A stage repeats exactly only at
+the thread count it ran with, so the count enters each stage's content
+hash. The detailed router needs about 23 GB. On the 15-core machine the
+frozen level took 2 h 23 min from a clean clone to its GDS (run
+`rebuild`).
 
 The test command is `make ci`.
