@@ -113,7 +113,7 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.hash
 	done; exit 1
 
 # threshold-voltage swaps for the last setup misses after the reroute, with the repair's extraction
-$(BUILD_DIR)/closure.hash: $(BUILD_DIR)/repaired.odb flow/closure.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) \
+$(BUILD_DIR)/closure.hash: $(BUILD_DIR)/repaired.odb flow/closure.tcl flow/vt_swap.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) \
   $(BACK_END) FORCE
 	$(content_hash)
 $(BUILD_DIR)/closed.odb: $(BUILD_DIR)/closure.hash

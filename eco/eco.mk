@@ -3,7 +3,7 @@ ECO_START ?= $(BUILD_DIR)/final.odb
 ECO_SDC ?= constraints/func.sdc
 ECO_TEST_DIR ?= build/eco-test
 ECO_TOP ?= snoop_filter
-ECO_SCRIPTS = eco/settings.tcl eco/rc.tcl eco/report.tcl flow/changed_nets.tcl $(KIT) $(BACK_END)
+ECO_SCRIPTS = eco/settings.tcl eco/rc.tcl eco/report.tcl flow/changed_nets.tcl flow/vt_swap.tcl $(KIT) $(BACK_END)
 ECO_EDIT = eco/edit.tcl eco/parasitics.tcl $(ECO_SDC)
 PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -26,13 +26,19 @@ foreach inst [$block getInsts] {
 
 # The reroute after the repair moves setup by a few ps (run sixth-pass-repair: +1.5 to -1.3 ps). Those
 # last misses are taken by threshold-voltage swaps alone, which keep every footprint and every wire, so
-# the extraction stays valid and nothing is routed again.
-set closure_setup_margin 5
-# the router's callbacks on a cell swap need its incremental session, or the swap crashes in addDirtyNet
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_route -start_incremental
-repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -max_passes 10 \
-  -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# the extraction stays valid and nothing is routed again. The swaps are made by odb, since repair_timing
+# needs an incremental global route for its swaps, and in run rebuild 25 nets came out of that session
+# without wires, which sign-off found open.
+set swap_margin 5
+set swap_limit 2000
+set swap_dont_use $dont_use
+set swap_summary stdout
+source flow/vt_swap.tcl
+proc report_round {round} {
+  report_worst_slack -max -digits 1
+}
+swap_rounds 4 report_round
+puts "cells swapped: [dict size $swaps]"
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -44,6 +50,15 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "slvt instances after closure: $swapped"
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+if {$unwired} {
+  error "closure left $unwired nets without wires"
+}
 report_slack closure after
 if {[sta::worst_slack_cmd min] < 0} {
   error "closure left a hold miss"
