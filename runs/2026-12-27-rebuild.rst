@@ -145,8 +145,44 @@ known; the 20 ps hold margin covered it with 6.5 ps left.
 Closure
 -------
 
-Threshold-voltage swaps took setup to +5.1 ps at SS (191 s); hold stayed
-at +12.5 ps at SS and +6.5 ps at FF, and the design has 92 SLVT cells.
+The first closure run took setup to +5.1 ps at SS by repair_timing's
+threshold-voltage swaps, with hold at +12.5 ps at SS and +6.5 ps at FF.
+Sign-off then failed LVS on its final layout, with every other group
+that had finished passing (lock, size, structure, design, equiv, bench,
+coverage, placement, crossings, rtl, gatesim, mutants, and DRC with 3 of
+3 items):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 849 s
+         fail opens: 25 of 114008 nets open: net9779 (_120100_/A1 on M1 at 99.711 310.095 um does not reach place9780/Y), ...
+
+The 25 nets were routed in the repair's database and had no wires in the
+closure's, although none of their cells had changed: repair_timing needs
+an incremental global route for its swaps, and the nets came out of that
+session without wires.
+The run was stopped there, and with it the ECO that had started from the
+same final layout.
+Commit 1f4ef9f makes the closure swap by odb, with the ECO's swap loop
+(now flow/vt_swap.tcl, shared by both), and stops the stage if any net
+with two or more pins has no wires.
+The second closure run swapped two cells (``_170590_`` and
+``place6912`` to SLVT) and reached +8.2 ps of setup, with hold unchanged,
+and its final layout has no net without wires.
+
+Commit 399d3ff added a leakage step to the closure, for the idle power
+miss below: LVT cells whose pins all keep 150 ps of setup slack take
+RVT, in one batch that is undone if setup or hold then falls under its
+margin.
+It took 30,916 cells, setup fell to -346.9 ps, and the batch was undone,
+so the closure that made the final layout swapped nothing for leakage.
+A trial outside the flow with the flops alone in one batch and logic
+cells in others (100 ps for the flops, 600 to 300 ps for logic) found the
+same: the logic batches took the same 14,594 cells at every threshold,
+so the step's pin slack reads no limit for those cells, and the flops
+alone took setup to -42.2 ps.
+The step needs a working slack query and a batch that follows paths, and
+stays in the flow only as it ran, with every swap undone.
 
 Final
 -----
@@ -154,8 +190,9 @@ Final
 The final stage took the grid stage's joins out again (17,076 m8 boxes
 and 3,960 vias) and drew 316 VSS joins, 172 of them on stack pads, and
 both rails are connected.
-The layout has 111,800 instances besides taps and fillers: 78,549 RVT,
-33,147 LVT, 92 SLVT (0.08%) and the 12 macros.
+The first final layout had 111,800 instances besides taps and fillers:
+78,549 RVT, 33,147 LVT, 92 SLVT (0.08%) and the 12 macros; the second
+has 87 SLVT.
 The routed floorplan check gives a core of 256.39 x 359.10 um at 1.401:1
 and 53.4% utilization, and eight scan chains of 1,830 or 1,831 flops.
 
@@ -163,3 +200,45 @@ and 53.4% utilization, and eight scan chains of 1,830 or 1,831 flops.
    :width: 50%
 
 The picture is drawn by flow/picture.py from the final DEF.
+
+Idle power
+----------
+
+The project's idle power check on the first final layout, at TT with
+its extraction:
+
+.. code-block:: text
+
+   workload standard-cell power 20.861 mW (sequential 7.078, combinational 8.641, clock 5.142; macros 14.952 mW not counted)
+   idle power 3.162 mW (cells 1.615, macros 1.547)
+   ratio 15.16% against 15%, 389245 pins annotated, 1092 open outputs propagated, parasitics extract, Liberty /opt/orfs/flow/platforms/asap7/lib/NLDM
+   POWER FAIL idle power is 15.16% of the workload's standard-cell power
+
+Of the idle cell power, the clock network draws 1.36 mW (0.64 internal,
+0.70 switching), the flops' internal power is 0.18 mW, and leakage is
+0.10 mW.
+Run ``sixth-pass`` passed with 1.514 mW of idle cell power on its own
+tree, which had no port-skew alignment; how much of the 0.10 mW between
+them that alignment draws has not been measured.
+The check passes at 3.129 mW, 0.033 mW under this figure.
+Scan shift (2,061 bits over eight chains), unknown outputs, SLVT share
+and the routed floorplan passed on the same layout.
+
+Clock report
+------------
+
+``make clock-report`` on the first final layout with its own
+extraction, port registers only:
+
+=======  ======  ===================  =========  ==========  =======
+clock    corner  insertion, ps        mean, ps   skew, ps    off, ps
+=======  ======  ===================  =========  ==========  =======
+clk      SS      383.4 to 535.4       447.7      84.5        52.0
+clk      FF      221.8 to 318.3       258.2      60.1        43.3
+hclk     SS      365.3 to 508.2       467.1      79.4        72.7
+hclk     FF      197.2 to 276.5       254.5      47.3        42.7
+=======  ======  ===================  =========  ==========  =======
+
+Mode shift gives the same figures.
+The clk port registers lie within 52.0 ps of their mean at SS, against
+62.5 ps.
