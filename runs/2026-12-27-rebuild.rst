@@ -181,8 +181,28 @@ cells in others (100 ps for the flops, 600 to 300 ps for logic) found the
 same: the logic batches took the same 14,594 cells at every threshold,
 so the step's pin slack reads no limit for those cells, and the flops
 alone took setup to -42.2 ps.
-The step needs a working slack query and a batch that follows paths, and
-stays in the flow only as it ran, with every swap undone.
+The cause was the step's own slack query: the pin property is already in
+ps, and the step converted it again, so every pin read a slack far over
+any threshold.
+With that corrected, the same trial took 13,052 flops and 687 logic cells
+to RVT with setup at +8.5 ps and hold at +6.4 ps, and the idle power
+check on that database gave:
+
+.. code-block:: text
+
+   workload standard-cell power 20.616 mW (sequential 6.856, combinational 8.634, clock 5.126; macros 14.952 mW not counted)
+   idle power 3.124 mW (cells 1.577, macros 1.547)
+   ratio 15.15% against 15%, ...
+   POWER FAIL idle power is 15.15% of the workload's standard-cell power
+
+RVT flops draw less internal power in the workload too, so the workload
+fell by 0.245 mW while idle fell by 0.038 mW, and the ratio moved by only
+0.01 points.
+Leakage is not where the idle limit is won on this layout, and the step
+was taken out of the closure again.
+The closure of the layout under sign-off ran with it (commit 399d3ff),
+and it undid every swap.
+The trial scripts are outside the repository.
 
 Final
 -----
