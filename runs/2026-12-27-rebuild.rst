@@ -241,6 +241,33 @@ Run ``sixth-pass`` passed with 1.514 mW of idle cell power on its own
 tree, which had no port-skew alignment; how much of the 0.10 mW between
 them that alignment draws has not been measured.
 The check passes at 3.129 mW, 0.033 mW under this figure.
+
+The idle power of each instance, from the same activity on the final
+layout, split by the part of the clock network that it sits on (a walk
+from the clock ports through buffers, inverters and gates), with the
+macros' 1.547 mW of leakage left out:
+
+==================================  =========  ========
+part                                instances  idle mW
+==================================  =========  ========
+buffers ahead of every gate         213        1.272
+flops ahead of every gate           192        0.178
+gates                               224        0.066
+logic, hold buffers and the rest    1,531,060  0.044
+buffers behind gates                3,000      0.013
+flops behind gates                  14,452     0.042
+==================================  =========  ========
+
+The 101 BUFx12 and BUFx12f ahead of the gates draw 1.03 mW of it, about
+4.6 uW of internal power each and 8 to 13 uW for the wires and pins that
+they drive.
+Most of them are the tree builder's buffers and the copies that the slew
+pass split off them (``clkbuf_leaf_0_clk_north_split_27`` and the like).
+A split copy keeps the largest size although it drives half the loads,
+and no pass after the last slew pass takes a buffer down again, so this
+part of the tree is where the idle limit can be won: a smallest-size pass
+over the free buffers after the last slew pass, at the next tree stage.
+
 Scan shift (2,061 bits over eight chains), unknown outputs, SLVT share
 and the routed floorplan passed on the same layout.
 
