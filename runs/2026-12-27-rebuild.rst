@@ -289,3 +289,30 @@ hclk     FF      197.2 to 276.5       254.5      47.3        42.7
 Mode shift gives the same figures.
 The clk port registers lie within 52.0 ps of their mean at SS, against
 62.5 ps.
+
+Late release
+------------
+
+``make signoff`` started the ECO stages on the final layout beside the
+frozen level's sign-off run.
+The layout holds no banned cell (0 of 111,800 instances), and at the
+release's RC the before stage reads setup at -32.4 ps at SS (tns
+-192.8 ps, 20 endpoints), hold +17.3 ps at SS and +7.6 ps at FF, and one
+slew violator at SS.
+The setup stage swapped 32 cells (18 LVT to SLVT, 14 RVT to LVT) and
+repaired the slew violator, which took setup to +10.2 ps at SS by its
+own parasitics, and then routed the 85 nets whose cells had moved or
+changed.
+Its detailed router stopped in the third iteration (752, 36 violations)
+on a kept pin, as the repair's first route session had:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank1.s4_code\[231\]$_DFF_P_/SE does not have access point
+   Error: setup.tcl, 64 DRT-1231
+
+The ECO's route has no second session that adds such a pin's net, so the
+ECO build stopped there (1,522 s), and neither the ECO's sign-off nor its
+views ran.
+The retry of the repair stage's route sessions is what the ECO's route
+needs next.
