@@ -26,9 +26,10 @@ During scan shift both clock ports are driven in phase at 100 MHz with
 ``scan_en`` high.
 The ``hclk`` tree is delayed to match the ``clk`` tree for that reason, so
 both clocks reach their registers late.
-The table gives the insertion delay from each clock port on the routed
-layout of run ``fifth-pass-repair``, with extracted parasitics and the
-derates of the SDC, as reported by ``make clock-report``.
+The table gives the insertion delay from each clock port on the first
+final layout of run ``rebuild`` (the second differs only in the
+threshold voltage of two logic cells), with extracted parasitics and the derates of
+the SDC, as reported by ``make clock-report``.
 The range runs from the earliest early arrival to the latest late arrival.
 The skew is the spread of the register arrivals, each taken midway between
 early and late.
@@ -38,22 +39,22 @@ or whose output reaches an output port, with no register between.
 =================================================  =====  =============  =======  =============  =======
 registers                                          clock  SS range       SS skew  FF range       FF skew
 =================================================  =====  =============  =======  =============  =======
-all registers (14,448)                             clk    431 to 618 ps  112 ps   267 to 372 ps  63 ps
-macro clock pins (12)                              clk    275 to 431 ps  111 ps   154 to 245 ps  66 ps
-``snoop_*``, ``response_*`` (1,756)                clk    479 to 615 ps  56 ps    272 to 348 ps  33 ps
-``update_*``, ``notice_*``, ``command_*`` (1,099)  clk    472 to 616 ps  64 ps    270 to 351 ps  39 ps
-``scan_*``, functional mode (7)                    clk    451 to 569 ps  44 ps    274 to 332 ps  17 ps
-``scan_*``, shift mode (15)                        clk    441 to 569 ps  54 ps    269 to 332 ps  22 ps
-``rst_n`` (1)                                      clk    535 to 615 ps  0 ps     303 to 345 ps  0 ps
-all registers (196)                                hclk   401 to 578 ps  109 ps   217 to 305 ps  53 ps
-AHB-Lite (163)                                     hclk   401 to 549 ps  80 ps    217 to 299 ps  48 ps
-``scan_in[7]`` (1)                                 hclk   472 to 538 ps  0 ps     261 to 296 ps  0 ps
+all registers (14,448)                             clk    381 to 572 ps  123 ps   218 to 357 ps  100 ps
+macro clock pins (12)                              clk    297 to 454 ps  108 ps   166 to 267 ps  74 ps
+``snoop_*``, ``response_*`` (1,756)                clk    383 to 516 ps  67 ps    222 to 298 ps  40 ps
+``update_*``, ``notice_*``, ``command_*`` (1,099)  clk    384 to 535 ps  84 ps    222 to 318 ps  60 ps
+``scan_*``, functional mode (7)                    clk    425 to 520 ps  24 ps    257 to 315 ps  19 ps
+``scan_*``, shift mode (15)                        clk    392 to 520 ps  59 ps    226 to 315 ps  52 ps
+``rst_n`` (1)                                      clk    450 to 516 ps  0 ps     256 to 291 ps  0 ps
+all registers (196)                                hclk   365 to 516 ps  90 ps    197 to 277 ps  47 ps
+AHB-Lite (163)                                     hclk   365 to 508 ps  79 ps    197 to 277 ps  47 ps
+``scan_in[7]`` (1)                                 hclk   437 to 498 ps  0 ps     242 to 274 ps  0 ps
 =================================================  =====  =============  =======  =============  =======
 
-The mean register arrival of ``clk`` is 523 ps at SS and 313 ps at FF, and
-that of ``hclk`` 504 ps and 275 ps.
+The mean register arrival of ``clk`` is 467 ps at SS and 282 ps at FF, and
+that of ``hclk`` 466 ps and 254 ps.
 No port register of ``clk`` lies more than 52 ps from the mean at SS or
-24 ps at FF, and none of ``hclk`` more than 73 ps or 43 ps.
+43 ps at FF, and none of ``hclk`` more than 73 ps or 43 ps.
 Both modes give the same figures except for the scan ports, whose chain
 ends count as port registers only in shift mode.
 A tile that times the AHB-Lite ports against the ``hclk`` pin must allow
