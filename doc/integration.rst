@@ -28,7 +28,7 @@ The ``hclk`` tree is delayed to match the ``clk`` tree for that reason, so
 both clocks reach their registers late.
 The table gives the insertion delay from each clock port on the first
 final layout of run ``rebuild`` (the second differs only in the
-threshold voltage of two logic cells), with extracted parasitics and the derates of
+threshold voltage of a few logic cells and in the wires of 25 data nets), with extracted parasitics and the derates of
 the SDC, as reported by ``make clock-report``.
 The range runs from the earliest early arrival to the latest late arrival.
 The skew is the spread of the register arrivals, each taken midway between
