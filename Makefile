@@ -92,7 +92,7 @@ $(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb flow/route.tcl constraints/func.sd
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.hash
 	$(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/route.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/route.log; exit 1)
 
-$(BUILD_DIR)/repair.hash: $(BUILD_DIR)/routed.odb flow/repair.tcl flow/changed_nets.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) $(BACK_END) FORCE
+$(BUILD_DIR)/repair.hash: $(BUILD_DIR)/routed.odb flow/repair.tcl flow/changed_nets.tcl flow/route_session.tcl flow/slack_report.tcl constraints/func.sdc constraints/flow.sdc $(KIT) $(BACK_END) FORCE
 	$(content_hash)
 # The routed database is extracted in a session of its own, which the repair then reads. The repair's
 # database is routed in sessions of their own: while the router stops on a kept pin without access point

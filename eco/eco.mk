@@ -3,7 +3,7 @@ ECO_START ?= $(BUILD_DIR)/final.odb
 ECO_SDC ?= constraints/func.sdc
 ECO_TEST_DIR ?= build/eco-test
 ECO_TOP ?= snoop_filter
-ECO_SCRIPTS = eco/settings.tcl eco/rc.tcl eco/report.tcl flow/changed_nets.tcl flow/vt_swap.tcl $(KIT) $(BACK_END)
+ECO_SCRIPTS = eco/settings.tcl eco/rc.tcl eco/report.tcl flow/changed_nets.tcl flow/vt_swap.tcl flow/route_session.tcl eco/route.tcl $(KIT) $(BACK_END)
 ECO_EDIT = eco/edit.tcl eco/parasitics.tcl $(ECO_SDC)
 PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -26,10 +26,25 @@ eco-gds: $(ECO_DIR)/final.gds
 
 # One session a stage, at six threads. The start database is never a prerequisite, so that make can't
 # take the flow's rules to rebuild it, and its content enters the hash instead.
-eco_session = mkdir -p $(ECO_DIR)/logs; LATE_RELEASE=$(LATE_RELEASE) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
+eco_command = mkdir -p $(ECO_DIR)/logs; LATE_RELEASE=$(LATE_RELEASE) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
   ECO_SDC=$(ECO_SDC) $(2) /usr/bin/time -f "$(1): %e s, %M KB peak" -a -o $(ECO_DIR)/logs/runtime.txt \
-  nice -n 10 openroad -no_init -exit -threads 6 $(3) > $(ECO_DIR)/logs/$(1).log 2>&1 || \
-  { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
+  nice -n 10 openroad -no_init -exit -threads 6 $(3) > $(ECO_DIR)/logs/$(1).log 2>&1
+eco_session = $(call eco_command,$(1),$(2),$(3)) || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
+
+# A stage whose detailed route stops on a kept pin without access point (DRT-1231) goes on in up to three
+# route sessions from the stage's unrouted database, each adding the nets of the pins that stopped the one
+# before; $(4) is the database that the stage writes.
+eco_routed_session = $(call eco_command,$(1),$(2),$(3)) || { \
+	  rm -f $(ECO_DIR)/reports/$(1).access_pins.txt; log=$(ECO_DIR)/logs/$(1).log; routed=0; \
+	  for session in 1 2 3; do \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+	    if [ -z "$$pins" ]; then break; fi; \
+	    echo "$$pins" >> $(ECO_DIR)/reports/$(1).access_pins.txt; \
+	    log=$(ECO_DIR)/logs/$(1)_route_$$session.log; \
+	    if $(call eco_command,$(1)_route_$$session,ECO_ROUTE_STAGE=$(1) ECO_ROUTE_SESSION=$$session ECO_ROUTE_OUT=$(4),eco/route.tcl); \
+	      then routed=1; break; fi; \
+	  done; \
+	  if [ $$routed = 0 ]; then tail -20 $$log; exit 1; fi; }
 
 # replacement of banned instances, and routing of the nets whose pins moved
 $(ECO_DIR)/replace.hash: private HASH_EXTRA = $(ECO_START) $(shell sha256sum < $(ECO_START) 2>/dev/null)
@@ -38,7 +53,7 @@ $(ECO_DIR)/replace.hash: eco/replace.tcl eco/edit.tcl eco/networks.txt $(ECO_SCR
 	@mkdir -p $(@D)
 	$(content_hash)
 $(ECO_DIR)/replaced.odb: $(ECO_DIR)/replace.hash
-	$(call eco_session,replace,CORNER=SS,eco/replace.tcl)
+	$(call eco_routed_session,replace,CORNER=SS,eco/replace.tcl,replaced)
 	cat $(ECO_DIR)/reports/replace.txt $(ECO_DIR)/reports/replace.route.txt
 
 # the release's rules give both corners the same parasitics, so each checkpoint is extracted once
@@ -56,11 +71,11 @@ $(ECO_DIR)/reports/before.done: $(ECO_DIR)/replaced.spef eco/timing.tcl $(ECO_SC
 
 # setup at SS by threshold-voltage swap, then sizing, slew and capacitance; hold at FF
 $(ECO_DIR)/setup.odb: $(ECO_DIR)/replaced.spef eco/setup.tcl $(ECO_EDIT) $(ECO_SCRIPTS)
-	$(call eco_session,setup,CORNER=SS,eco/setup.tcl)
+	$(call eco_routed_session,setup,CORNER=SS,eco/setup.tcl,setup)
 	grep -v '^swap ' $(ECO_DIR)/reports/setup.txt; cat $(ECO_DIR)/reports/setup.route.txt | head -1
 
 $(ECO_DIR)/repaired.odb: $(ECO_DIR)/setup.spef eco/hold.tcl $(ECO_EDIT) $(ECO_SCRIPTS)
-	$(call eco_session,hold,CORNER=FF,eco/hold.tcl)
+	$(call eco_routed_session,hold,CORNER=FF,eco/hold.tcl,repaired)
 	cat $(ECO_DIR)/reports/hold.txt; cat $(ECO_DIR)/reports/hold.route.txt | head -1
 
 $(ECO_DIR)/reports/after.done: $(ECO_DIR)/repaired.spef eco/timing.tcl $(ECO_SCRIPTS) eco/parasitics.tcl $(ECO_SDC)

@@ -1,4 +1,5 @@
 source flow/changed_nets.tcl
+source flow/route_session.tcl
 
 # Edits that move a cell or change its footprint run inside an incremental global route, on rows cleared of
 # fill, with the placement of every cell recorded first.
@@ -54,7 +55,6 @@ proc route_changed {stage} {
     close $stream
     if {[llength [$block getInsts]] <= $::eco_route_small || $available_kb >= $::eco_route_free_gb * 1048576} break
     if {$waited >= $::eco_route_wait_minutes} {
-      write_db $::eco_dir/$stage.unrouted.odb
       error [format "%d nets to route and %.1f GB available after %d minutes, under the %d GB that the router may need" \
         [dict size $changed] [expr {$available_kb / 1048576.0}] $waited $::eco_route_free_gb]
     }
@@ -64,15 +64,10 @@ proc route_changed {stage} {
   if {$waited} {
     puts "waited $waited minutes for memory before routing"
   }
+  # a route that stops on a kept pin goes on in a session of its own (eco/route.tcl) from this database
+  write_db $::eco_dir/$stage.unrouted.odb
   set_thread_count $::threads
-  detailed_route -output_drc $::report_dir/$stage.drc.rpt -droute_end_iter $::route_iterations -verbose 1
-  set stream [open $::report_dir/$stage.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  if {$violations} {
-    write_db $::eco_dir/$stage.unrouted.odb
-    error "detailed route left $violations violations, see $::report_dir/$stage.drc.rpt"
-  }
+  route_checked $::report_dir/$stage.drc.rpt $::eco_dir/$stage.unfinished.odb
   return [dict size $changed]
 }
 

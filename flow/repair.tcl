@@ -15,6 +15,7 @@ set repair_slvt_limit 0.35
 # repair, which writes its database unrouted, and the detailed route of the nets that the repair changed
 # (REPAIR_ROUTE), which make runs again while the router stops on a kept pin without access.
 source flow/changed_nets.tcl
+source flow/route_session.tcl
 set repair_unrouted $build_dir/repair_unrouted.odb
 set access_pins $report_dir/repair.access_pins.txt
 
@@ -41,24 +42,7 @@ if {[info exists ::env(REPAIR_ROUTE)]} {
   set block [ord::get_db_block]
   # a kept net with a pin that the router found without access point in an earlier session is routed again
   # too, and the last session routes every net again
-  set more {}
-  if {[file exists $access_pins]} {
-    set stream [open $access_pins]
-    foreach pin [split [read $stream] \n] {
-      if {$pin eq ""} continue
-      if {[regexp {^PIN/(.+)$} $pin -> port]} {
-        set term [$block findBTerm $port]
-      } else {
-        set term [$block findITerm $pin]
-      }
-      if {$term eq "NULL"} {
-        error "pin $pin of $access_pins is not in the database"
-      }
-      set net [$term getNet]
-      dict set more [$net getName] $net
-    }
-    close $stream
-  }
+  set more [access_pin_nets $access_pins]
   if {$::env(REPAIR_ROUTE) eq "all"} {
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
@@ -66,23 +50,9 @@ if {[info exists ::env(REPAIR_ROUTE)]} {
       }
     }
   }
-  set destroyed 0
-  dict for {name net} $more {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "route session $::env(REPAIR_ROUTE): kept nets routed again: $destroyed"
+  puts "route session $::env(REPAIR_ROUTE): kept nets routed again: [destroy_wires $more]"
   set_thread_count $repair_route_threads
-  detailed_route -output_drc $report_dir/repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set stream [open $report_dir/repair.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  if {$violations} {
-    write_db $build_dir/repair_unfinished.odb
-    error "detailed route left $violations violations, see $report_dir/repair.drc.rpt"
-  }
+  route_checked $report_dir/repair.drc.rpt $build_dir/repair_unfinished.odb
   write_db $build_dir/repaired.odb
   write_def $build_dir/repaired.def
 
