@@ -290,6 +290,54 @@ Mode shift gives the same figures.
 The clk port registers lie within 52.0 ps of their mean at SS, against
 62.5 ps.
 
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/snoop_filter.toml`` at 6 jobs
+on the second final layout, beside the ECO and the project's own checks,
+in 5,417 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2853 s
+   PASS  electrical   13 of 13 items passed, 2846 s
+   PASS  lvs          7 of 7 items passed, 598 s
+   PASS  drc          3 of 3 items passed, 2093 s
+   PASS  routing      6 of 6 items passed, 5417 s
+   FAIL  clocks       16 of 17 items passed, 4761 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row snoop_filter:clocks:port_skew/func/SS/clk: remove the row
+   FAIL  ir           2 of 3 items passed, 5014 s
+           fail pending/*: nothing fails under the pending row snoop_filter:ir: remove the row
+   FAIL  record       20 of 22 items passed, 0 s
+           fail cell_area_um2: 15642, recorded as 16312 (within 326)
+           fail wire_length_um: 1.1438e+06, recorded as 1.1732e+06 (within 2.35e+04)
+   SIGNOFF FAIL snoop_filter (not signed off): 26 passed; failed: ir, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed.
+The three failures are the project's own bookkeeping: two pending rows
+for misses that this layout no longer has, and a record file from run
+``fifth-pass-repair``.
+
+=======================  ======================  ==============
+figure                   run rebuild             limit
+=======================  ======================  ==============
+setup, func, SS          +8.3 ps                 0
+hold, func, SS           +11.7 ps                0
+hold, func, TT           +15.0 ps                0
+hold, func, FF           +6.6 ps                 0
+setup, shift, SS         +3,868 ps               0
+static IR drop, VDD      1.37%                   2.5%
+static IR drop, VSS      1.89%                   2.5%
+clock slew               51.1 ps                 60 ps at TT
+DRC                      0 beyond stock          stock classes
+router violations        0                       0
+=======================  ======================  ==============
+
+The project's own checks on the same layout: scan shift 2,061 bits over
+eight chains with no error, no unknown control output, SLVT 0.08%, the
+routed floorplan, and idle power at 15.15% (idle 3.162 mW against
+20.865 mW of workload cells), which fails.
+
 Late release
 ------------
 

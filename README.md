@@ -12,44 +12,42 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`,
 `doc/interface.rst` (ports, registers and behaviour) and
 `doc/design_review.rst`.
 
-![routed layout](runs/pictures/2026-12-27-sixth-pass.png)
+![final layout](runs/pictures/2026-12-27-rebuild-final.png)
 
-The picture is the routed and filled layout of run `sixth-pass` (RTL
-b7ac170; placement of run `fourth-pass`, the clock tree of commit
-4094f85, the repair of commit e44e441 and the closure and final stages of
-commit f658f1e): the macro columns at the west and east edges and back to
-back in the centre, the two logic channels between them, and the north
-band.
-It passes the project's idle power check (14.57% against 15%), which run
-`fifth-pass-repair` missed, and its timing by the flow's own extraction
-is met (setup +11.5 ps at SS, hold +9.6 ps at FF).
-Of the sign-off, only the slack, electrical and clock checks have run on
-it: slack and electrical pass in both modes at every corner, and the
-clock check fails on port skew at SS (74.96 ps from the mean against
-62.5 ps, where run `fifth-pass-repair` had 52.1 ps).
+The picture is the final layout of run `rebuild`: the macro columns at
+the west and east edges and back to back in the centre, the two logic
+channels between them, and the north band.
+That run built the frozen level from a fresh clone with an empty build
+folder, on a new machine, by one `make signoff` at 12 threads a stage, in
+2 h 23 min to its GDS.
+Synthesis to the tree repair ran at commits cc2c3a4 to ea9c7cc, the
+route and repair at ed61f2d, and closure and final at 399d3ff (run
+`rebuild`, Stage times).
+Its flow timing by its own extraction is met: setup +8.2 ps at SS, hold
++12.5 ps at SS and +6.5 ps at FF.
 
 The design is **not signed off**.
-The last full sign-off, on run `fifth-pass-repair`, passed every check
-but idle power.
-Since then the block's supply feed is given as bumps over its M9 straps,
-and with that feed static IR drop fails on the grid of both runs
-(11.06% on VDD, 15.54% on VSS, run `ir-sources`).
-The grid of commit 5cff946 joins the macro columns to their neighbours.
-Its joins broke the m8 and v8 rules at every column edge that faces a
-channel (run `grid-drc`, a trial of the flow's deck before sign-off), so
-the final stage draws them again (commit 0b4737a); the deck then finds
-nothing beyond the rules that stock blocks break too.
-An IR trial with the last sign-off's instance powers on the clean build's
-placement gives 1.03% on VDD and 1.84% on VSS with those joins and 90% of
-the power placed, against 2.5%, but no full layout on the new grid has
-been signed off yet.
-A clean `make signoff` is under way (see Open); its tree stage aligns the
-clock on a wire rc fitted to the extracted layout and ends with a loop on
-port skew (run `port-skew`), and its route stage gives far clock pins a
-repeater (run `clean-pass`).
-Each remaining miss stands in `signoff/pending` with its figure and cause.
-The figures below come from run `fifth-pass-repair` (sign-off) or
-`sixth-pass` (the flow and the project's checks) as each row says.
+`signoff run signoff/snoop_filter.toml` on the second final layout of
+that run gave SIGNOFF FAIL with 26 groups passed, and its three failed
+groups fail on the project's own files alone. The pending rows for
+static IR drop and port skew had nothing left to fail under them (IR
+drop 1.37% on VDD and 1.89% on VSS with the bump feed; the clock group's
+other 16 items pass), and `runs/signoff.csv` still held the figures of
+run `fifth-pass-repair` (cell area 15,642 against 16,312 um2, wire
+length 1.144 against 1.173 m). The two rows are removed and the record
+is renewed since, but no full run has confirmed a pass.
+The first sign-off of the run failed LVS on 25 nets that the closure
+had left without wires, which commit 1f4ef9f fixed.
+The project's idle power check fails on the same layout with 15.15%
+against 15% (idle 3.162 mW against 20.865 mW of workload cells), where
+run `sixth-pass` passed with 14.57% on a tree without the port-skew
+alignment; scan shift, unknown outputs, SLVT share and the routed
+floorplan pass.
+The late-release ECO's first build on this layout stopped in its setup
+stage's route (DRT-1231), and neither the ECO's sign-off nor the views
+have run on it.
+Each remaining miss stands in `signoff/pending` with its figure and
+cause.
 
 ## RTL freeze
 
@@ -74,109 +72,93 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 
 ## Targets and results
 
+Run `rebuild` is the clean build of commits cc2c3a4 to 399d3ff (its record gives the stage of each), signed off with `signoff run` at 6 jobs.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | +2.8 ps (sign-off, extracted); +191.4 ps at TT, +270.2 ps at FF | fifth-pass-repair |
-| | | +11.5 ps at SS, +172.0 ps at TT, +258.4 ps at FF (sign-off, extracted) | sixth-pass |
-| hold, functional | 0 ps | +12.6 ps at SS, +19.4 ps at TT, +12.4 ps at FF | fifth-pass-repair |
-| | | +8.6 ps at SS, +12.0 ps at TT, +9.6 ps at FF, the same in mode shift (sign-off, 36 of 36 items) | sixth-pass |
-| hold in shift mode | 0 ps | the same figures as in mode func; setup met | fifth-pass-repair |
-| slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | sixth-pass |
-| macro clock lead at FF | at least 30 ps | 43.2 to 85.8 ps (placement parasitics, after the tree and its repair), no hold buffer before a macro pin | trunk-tree |
-| | | miss: 26.7 ps for bank 0 and 43.6 to 58.4 ps for the others (placement parasitics, after the tree and its repair), 40 hold buffers before macro pins | clean-pass |
-| snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, 6db06e2 |
-| update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, 6db06e2 |
-| snoop latency, uncontended | at most 7 cycles | 6 | bench `latency`, 6db06e2 |
-| instances | about 98,000 synthesised at twelve ways, the size measured at RTL freeze (ceiling 100,000) | 97,600 synthesised (97,588 cells with 14,643 flip-flops, and 12 macros; by unit in the specification, Memories and sizing); 116,665 routed, macros included, of which 15,727 are hold buffers | sixth-pass |
-| SLVT share | at most 35% | 0.06% (69 of 116,665 instances) | sixth-pass |
-| outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.40:1, 53.8% routed | sixth-pass |
-| equivalence, RTL, structure, crossings | sign-off | pass | fifth-pass-repair |
-| SDC, constrained, exceptions | sign-off | pass | fifth-pass-repair |
-| corners, parasitics | sign-off | pass | fifth-pass-repair |
-| clock pin slew at TT, port skew | 60 ps; 62.5 ps from the mean | pass (sign-off, 16 of 16 items) | fifth-pass-repair |
-| | | fail: clk port registers up to 74.96 ps from the mean at SS, 130 of 2,861 over (TT 47.7 ps, FF 34.1 ps pass); 15 of 16 items | sixth-pass |
-| placement, grid, macros, LVS | sign-off | pass | fifth-pass-repair |
-| routing | no marker, open or short | pass (sign-off, 6 of 6 items) | fifth-pass-repair |
-| DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | fifth-pass-repair |
-| gate-level bench | every run on both netlists | pass, 18 of 18 | fifth-pass-repair |
-| coverage | 90% of lines and branches | 100% and 98.68% | bench, b7ac170 |
-| mutants | 26 of 30, 14 of 20 in control | 30, 19 | bench, b8f72cf (RTL b7ac170) |
-| unknown control outputs after reset | none | none on the RTL or the routed netlist | sixth-pass |
-| scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | sixth-pass |
-| idle power | at most 15% of workload cells | pass, 14.57%: idle 3.061 mW (cells 1.514, macros 1.547) against 21.012 mW of workload cells, TT, extracted, final netlist; run `fifth-pass-repair` missed with 16.13% | sixth-pass |
-| power, sign-off | reported | 73.7 mW on the workload at TT, macros at 3 mW each | second-pass |
-| static IR drop | at most 2.5% per rail | fail with the bump feed of the integration notes: 11.06% VDD, 15.54% VSS (with every M9 strap fed, 1.01% and 0.46%) | ir-sources, on fifth-pass-repair |
-| | | grid of commit 5cff946, grid alone with the macros at 3 mW: 1.39% VDD, 1.52% VSS (trial, not sign-off) | grid-join |
-| | | joins of the final stage (commit 0b4737a), clean build placed, 90% of the power: 1.03% VDD, 1.84% VSS (trial, not sign-off) | grid-drc |
-| clock insertion delay, port-register skew | reported (`make clock-report`) | clk 431 to 618 ps at SS and 267 to 372 ps at FF; port registers within 52 ps (SS) and 24 ps (FF) of their mean; hclk 401 to 578 ps and 217 to 305 ps, AHB-Lite port registers within 73 and 43 ps | fifth-pass-repair |
-| setup at the late release's RC | 0 ps after the ECO | -33.8 ps at SS on the frozen layout, 17 endpoints, hold still met (+12.5 ps at FF) | late-rc-timing, on fifth-pass-repair |
-| | | after the ECO stages: +10.0 ps at SS, hold +12.5 ps at FF, by 29 threshold-voltage swaps with no cell moved and no net routed; sign-off's timing group and frozen check pass with the release's Liberty and rules (`signoff/snoop_filter-eco.toml`) | eco-trial, on fifth-pass-repair |
+| clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | +8.3 ps at SS, +183.3 ps at TT, +267.7 ps at FF (sign-off, extracted) | rebuild |
+| hold, functional | 0 ps | +11.7 ps at SS, +15.0 ps at TT, +6.6 ps at FF (sign-off, 36 of 36 slack items in both modes) | rebuild |
+| hold in shift mode | 0 ps | +15.0 ps at TT, +6.6 ps at FF; setup met by more than 4 ns | rebuild |
+| slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | rebuild |
+| macro clock lead at FF | at least 30 ps | miss: 25.3 ps for bank 0 and 42.1 to 58.4 ps for the others (placement parasitics, after the tree and its repair), 40 hold buffers before macro pins | rebuild |
+| snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, sign-off of run rebuild |
+| update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, sign-off of run rebuild |
+| snoop latency, uncontended | at most 7 cycles | 6 | bench `latency`, sign-off of run rebuild |
+| instances | about 98,000 synthesised at twelve ways, the size measured at RTL freeze (ceiling 100,000) | 97,600 synthesised (97,588 cells with 14,643 flip-flops, and 12 macros; by unit in the specification, Memories and sizing); 111,800 in the final layout, macros included | rebuild |
+| SLVT share | at most 35% | 0.08% (87 of 111,800 instances) | rebuild |
+| outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.401:1, 53.4% in the final layout | rebuild |
+| size, structure, design, equivalence, RTL, crossings | sign-off | pass | rebuild |
+| corners, parasitics, electrical, power | sign-off | pass | rebuild |
+| clock pin slew, port skew | 60 ps at TT; 62.5 ps from the mean | pass; the run failed the group only on the stale pending row for port skew (16 of 17 items), which is now removed | rebuild |
+| placement, grid, macros, LVS | sign-off | pass (LVS 7 of 7 items, after the closure fix; the first final layout had 25 open nets) | rebuild |
+| routing | no marker, open or short | pass (sign-off, 6 of 6 items) | rebuild |
+| DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | rebuild |
+| gate-level bench | every run on both netlists | pass, 20 of 20 | rebuild |
+| coverage | 90% of lines and branches | pass (sign-off, 5 of 5 items) | rebuild |
+| mutants | 26 of 30, 14 of 20 in control | pass (sign-off, 2 of 2 items); 30 and 19 on commit b8f72cf | rebuild |
+| unknown control outputs after reset | none | none on the RTL or the final netlist | rebuild |
+| scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | rebuild |
+| idle power | at most 15% of workload cells | fail, 15.15%: idle 3.162 mW (cells 1.615, macros 1.547) against 20.865 mW of workload cells, TT, extracted, final netlist; run `sixth-pass` passed with 14.57% | rebuild |
+| static IR drop | at most 2.5% per rail | pass with the bump feed of the integration notes (35 source points a rail): 1.37% on VDD, 1.89% on VSS; the run failed the group only on the stale pending row (2 of 3 items), which is now removed | rebuild |
+| clock insertion delay, port-register skew | reported (`make clock-report`) | clk 381 to 572 ps at SS and 218 to 357 ps at FF; port registers within 52.0 ps (SS) and 43.3 ps (FF) of the mean; hclk 365 to 516 ps and 197 to 277 ps, AHB-Lite port registers within 72.7 and 42.7 ps | rebuild |
+| setup at the late release's RC | 0 ps after the ECO | -32.4 ps at SS on the frozen layout (20 endpoints), hold +7.6 ps at FF; the ECO's setup stage reached +10.2 ps by 32 swaps and stopped in its route (DRT-1231) | rebuild |
+| | | after the ECO stages on the older layout: +10.0 ps at SS, hold +12.5 ps at FF | eco-trial, on fifth-pass-repair |
 
 ## Open
 
-- Not signed off. The misses stand in `signoff/pending` with their
-  figures and causes: static IR drop with the bump feed, port skew at SS
-  on the tree of run `sixth-pass`, and idle power until a sign-off runs
-  on a layout with that tree, which passes the project's check.
-- The tree of run `sixth-pass` trades port skew for idle power: with
-  every balance chain behind its gate, the clk port registers spread to
-  74.96 ps from their mean at SS (the reset register the latest), against
-  62.5 ps allowed and 52.1 ps on the tree of run `fifth-pass-repair`.
-  The cause is the estimate that the tree is aligned with (run
-  `port-skew`): at the platform's M5 clock rc it put the port registers
-  23 ps early against extraction, so the tree that read 47 ps at the tree
-  stage signed off at 75 ps. Commit 96ff8b9 aligns on a third of M5's
-  resistance, which fits the extracted arrivals best (rms 10.7 ps against
-  16.8 ps), and ends the tree stage with a loop that measures port skew as
-  sign-off does and takes alignment buffers out or adds them. On the
-  clean build the tree came out at 45.1 ps estimated and the loop took it
-  to 33.4 ps; after routing, `make clock-report` gives 54.3 ps at SS and
-  44.7 ps at FF (run `clean-pass`), inside the 62.5 ps limit but not yet
-  signed off. On that tree the port registers came out 22 ps early as a
-  group, so the fitted rc errs the other way by about 20 ps there.
-- Static IR drop with the bump feed (run `ir-sources`): the grid
-  generator ended every M8 strap at the last M9 strap of its net, so each
-  macro column was a grid of its own below the north band, and a column
-  without a bump of one rail drew that rail from 200 um away. The grid of
-  commit 5cff946 carries the macro straps to the column edges (banks 1
-  and 2 then share theirs) and joins the edge columns' VSS straps to the
-  channels; the VDD straps of the edge columns still meet their channel's
-  only in the north band, so the bump map must put a VDD bump over each
-  edge column (doc/integration.rst, Power). The trial with the cells
-  (run `grid-join`) gave 0.97% and 1.21%. A trial of the flow's DRC deck
-  then found 32,863 markers outside the stock rules at the column edges
-  that face a channel (run `grid-drc`): the grid stage had carried the
-  macro grid's 40 nm m8 boxes along with the straps, and its joining vias
-  fell 32 nm from the channel straps' own cut rows. The final stage now
-  takes those shapes out and draws 316 joins on VSS that land on stack
-  pads or take a via 90 nm clear of other m8, which leaves no marker
-  outside the stock rules and 1.84% on VSS in the IR trial. The grid stage
-  still draws the old joins, since changing it would restart the clean
-  build from placement. Sign-off has not run on the new grid.
-- The late release: the frozen layout loses 36.6 ps of setup at its RC
-  (run `late-rc-timing`), and the ECO stages (`make eco`, doc/eco.rst)
-  win it back by threshold-voltage swaps alone (run `eco-trial`, +10.0 ps
-  at SS). They ran on the layout of run `fifth-pass-repair`, not on a
-  signed-off database, and only the timing and frozen groups of the
-  ECO's sign-off have run; its DRC, LVS, power, IR drop and the rest
-  have not. The views and the project's own checks ran on its result
-  (run `eco-views`), and all but idle power passed, which fails with
-  15.95% on the tree of run `fifth-pass-repair`. The frozen layout holds no banned cell, so the
-  replacement step has run only on a small test case. The frozen flow
-  keeps +11.5 ps at SS (run `sixth-pass`, flow extraction), not the
-  25 ps that the plan wanted.
-- The repair routes every net again, since three ways of routing only
-  the nets that it changed failed (runs `fourth-pass`,
-  `fourth-pass-repair`, `sixth-pass`). The reroute moved hold by 9 ps
-  (`sixth-pass`) and 18 ps (`fifth-pass-repair`), so the hold margin stays
-  at 20 ps, and most of the 15,727 hold buffers of run `sixth-pass` sit on
-  scan inputs (11,495). The scan stitch of commit 7e32b51 keeps each clock
-  gate's flops together on a chain, which cuts neighbours under different
-  gates from 6,017 to 521. The clean build is the first layout with it.
-- The climb of a macro tap that misses its lead target now goes back to
-  the tap with the largest lead (commit fef8cbc); on the tree of run
-  `sixth-pass` every bank met the target on the way up, and no register
-  delay was added at the port.
+- Not signed off. The last full sign-off (run `rebuild`) failed only on
+  two pending rows that had nothing left to fail under them and on the
+  record file, and both are fixed since; one full `make signoff` must
+  still give SIGNOFF PASS. Idle power fails the project's own check, the
+  ECO has not been built to the end on this layout, and release 1.0 is
+  not made.
+- Idle power fails the project's check with 15.16% against 15% on the
+  layout of run `rebuild` (idle 3.162 mW, of which the macros' leakage is
+  1.547 mW). Of the idle cell power, 1.27 mW is drawn by the 213 clock
+  buffers ahead of the gates, and 1.03 mW of that by 101 BUFx12: the
+  tree stage's slew pass splits a buffer at the largest size and its
+  copy keeps that size with half the loads, and no pass takes a buffer
+  down again afterwards. The fix belongs in the tree stage (a
+  smallest-size pass over the buffers ahead of the gates before the
+  balance and the port-skew loop), so it needs the tree and every stage
+  after it to run again. Taking flops and logic with slack to RVT at the
+  closure cut idle by 0.038 mW but the workload by 0.245 mW, and left the
+  ratio at 15.15% (a trial in run `rebuild`, not kept).
+- The repair now routes again only the nets that it changed, with a
+  route session that adds a kept net whose pin the router finds without
+  access (one such pin in run `rebuild`), and the stage took 2,372 s
+  where it took 7,671 s with the full reroute. That reroute moves timing
+  more than the full one did: setup by -23.7 ps and hold at FF by
+  -13.5 ps (run `clean-pass`, full reroute: -6.0 and -7.2 ps). The
+  closure's swaps took setup back to +8.2 ps, and the 20 ps hold margin
+  left +6.5 ps at FF. Why the changed nets drift further is not known.
+- The closure used to swap threshold voltages through repair_timing in an
+  incremental global route, and that session left 25 nets without wires
+  (found as opens by sign-off's LVS in run `rebuild`). It now swaps by
+  odb with the ECO's swap loop, and stops if any net is left without
+  wires.
+- The tree stage's last slew pass runs until a round changes nothing
+  (commit ea9c7cc); on run `rebuild` it settled in its eighth round. On
+  its database four tree buffers are still over the 45 ps target: two
+  BUFx12f wire repeaters of the tree builder, whose size is not in the
+  pass's ladder, and the drivers of `u_bank3.decide_victim[1]` (155 um
+  away, 167.5 ps) and `decide_victim[0]`, which the pass read under the
+  target for a reason not yet found. The route stage's repeaters (commit
+  f3faf2b) fix the two register pins.
+- The macro clock lead at FF after the tree repair is 25.3 ps for bank 0,
+  against 30 ps, with 40 hold buffers before macro pins (run `rebuild`).
+- The grid stage still draws the joins of commit 5cff946, which broke the
+  m8 and v8 rules at the column edges facing a channel (run `grid-drc`),
+  and the final stage takes them out and draws 316 VSS joins that pass
+  the deck. The joins belong in the grid stage, which would make every
+  later stage run again.
+- The late release: the ECO stages ran on the layout of run
+  `fifth-pass-repair` (runs `late-rc-timing`, `eco-trial`, `eco-views`)
+  and start from the frozen final database of run `rebuild` in
+  `make signoff`; on that layout the release's RC takes setup to -32.4 ps
+  at SS before the ECO (20 endpoints), with hold at +7.6 ps at FF. The
+  frozen layout holds no banned cell, so the replacement step has run
+  only on a small test case.
 - One mutant of the handshake's power-up flush survives the mutants run
   on commit b8f72cf: it can't be seen at the ports (the acknowledge clears
   a request that powers up high while `hresetn` is still low).
@@ -185,33 +167,6 @@ The die area of 94,748 um2 is the outline to hold as a goal on
   before the edge that first samples `rst_n` low.
   That run needs `hclk` slightly slower than 200 MHz (5.012 ns), while
   Interface, "Clocks, resets and test", gives 200 MHz with no tolerance.
-- `make signoff` has not run from a clean checkout to the end since the
-  first pass; runs `fourth-pass-repair` to `sixth-pass` reused earlier
-  checkpoints (`make -o`). The clean build of run `clean-pass` started
-  from a fresh clone at commit def9438. Its synthesis, floorplan, power
-  grid and placement are kept, since no later commit changes their
-  inputs; the tree stage ran at 96ff8b9, the route stage at f3faf2b, and
-  the repair stage was started again at 3e7e21b after the first run
-  stopped its hold calls at +3.1 ps instead of the 20 ps margin; the
-  second run reached 20.0 ps in three calls, with setup at +7.0 ps before
-  its reroute. Route ended with no overflow and no DRC violation. The
-  repair's reroute, closure, final, the ECO and both sign-off runs have
-  not finished. The flow takes about
-  2.7 h to the end of the clock tree stage, 2 h to route, 2.3 h to
-  repair and 2.6 h for the sign-off at 8 jobs, about 10 h in all. An
-  interrupted `make signoff` goes on from the first stage whose inputs'
-  content changed.
-- The tree stage's last slew pass used to stop after a fixed number of
-  rounds, and on the clean build of run `clean-pass` it stopped while
-  still splitting, which left a register 155 um from its leaf buffer
-  (168 ps of clock slew and 100 ps of hold). Since commit ea9c7cc it runs
-  until a round changes nothing; on the build of run `rebuild` it settled
-  in its eighth round, with two splits in each of the two rounds after the
-  old limit. The route stage's repeaters for single far pins (commit
-  f3faf2b) still found two register pins over the slew target on this
-  tree and added three repeaters in two rounds, as on the tree of run
-  `clean-pass`, and the tree repair left the same -100.4 ps of hold, so
-  the longer pass did not remove that far pin.
 - CI misses its aim of 20 minutes from a clean clone with an empty HOME,
   by less than before. Commit 5cd8206 took 25 m 19 s and passed, under
   `nice -n 5` beside the tree stage of the full build (a load of about
