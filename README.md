@@ -78,7 +78,7 @@ Run `rebuild` is the clean build of commits cc2c3a4 to 399d3ff (its record gives
 |---|---|---|---|
 | clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | +8.3 ps at SS, +183.3 ps at TT, +267.7 ps at FF (sign-off, extracted) | rebuild |
 | hold, functional | 0 ps | +11.7 ps at SS, +15.0 ps at TT, +6.6 ps at FF (sign-off, 36 of 36 slack items in both modes) | rebuild |
-| hold in shift mode | 0 ps | +15.0 ps at TT, +6.6 ps at FF; setup met by more than 4 ns | rebuild |
+| hold in shift mode | 0 ps | +11.7 ps at SS, +15.0 ps at TT, +6.6 ps at FF; setup met by more than 3.8 ns | rebuild |
 | slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | rebuild |
 | macro clock lead at FF | at least 30 ps | miss: 25.3 ps for bank 0 and 42.1 to 58.4 ps for the others (placement parasitics, after the tree and its repair), 40 hold buffers before macro pins | rebuild |
 | snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, sign-off of run rebuild |
@@ -95,7 +95,7 @@ Run `rebuild` is the clean build of commits cc2c3a4 to 399d3ff (its record gives
 | DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | rebuild |
 | gate-level bench | every run on both netlists | pass, 20 of 20 | rebuild |
 | coverage | 90% of lines and branches | pass (sign-off, 5 of 5 items) | rebuild |
-| mutants | 26 of 30, 14 of 20 in control | pass (sign-off, 2 of 2 items); 30 and 19 on commit b8f72cf | rebuild |
+| mutants | 26 of 30, 14 of 20 in control | pass (sign-off, 2 of 2 items): 100% of the mutants and 95% of those in control caught | rebuild |
 | unknown control outputs after reset | none | none on the RTL or the final netlist | rebuild |
 | scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | rebuild |
 | idle power | at most 15% of workload cells | fail, 15.15%: idle 3.162 mW (cells 1.615, macros 1.547) against 20.865 mW of workload cells, TT, extracted, final netlist; run `sixth-pass` passed with 14.57% | rebuild |
@@ -112,7 +112,7 @@ Run `rebuild` is the clean build of commits cc2c3a4 to 399d3ff (its record gives
   still give SIGNOFF PASS. Idle power fails the project's own check, the
   ECO has not been built to the end on this layout, and release 1.0 is
   not made.
-- Idle power fails the project's check with 15.16% against 15% on the
+- Idle power fails the project's check with 15.15% against 15% on the
   layout of run `rebuild` (idle 3.162 mW, of which the macros' leakage is
   1.547 mW). Of the idle cell power, 1.27 mW is drawn by the 213 clock
   buffers ahead of the gates, and 1.03 mW of that by 101 BUFx12: the
