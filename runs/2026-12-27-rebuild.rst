@@ -314,6 +314,9 @@ in 5,417 s:
    SIGNOFF FAIL snoop_filter (not signed off): 26 passed; failed: ir, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every check of the design passed.
+Afterwards ``signoff run --only placement,routing --record`` renewed the
+cell area and wire length of ``runs/signoff.csv`` from this layout (both
+groups pass), and the two pending rows were removed.
 The three failures are the project's own bookkeeping: two pending rows
 for misses that this layout no longer has, and a record file from run
 ``fifth-pass-repair``.
@@ -363,4 +366,11 @@ The ECO's route has no second session that adds such a pin's net, so the
 ECO build stopped there (1,522 s), and neither the ECO's sign-off nor its
 views ran.
 The retry of the repair stage's route sessions is what the ECO's route
-needs next.
+needed, and commit 3b8fdf7 gives it the same route sessions (eco/route.tcl),
+tested on the small test case and with a stand-in for the router.
+A second ECO build with them was started on the same final layout beside
+two partial sign-off runs, and the kernel stopped its setup stage's
+detailed router for want of memory (24 GB resident, the machine's 47 GB
+shared with the sign-off sessions), in the router's second iteration,
+before the kept pin was reached.
+So the retry has not yet run on the full design.

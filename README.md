@@ -44,8 +44,10 @@ run `sixth-pass` passed with 14.57% on a tree without the port-skew
 alignment; scan shift, unknown outputs, SLVT share and the routed
 floorplan pass.
 The late-release ECO's first build on this layout stopped in its setup
-stage's route (DRT-1231), and neither the ECO's sign-off nor the views
-have run on it.
+stage's route (DRT-1231); the second, with the route sessions that the
+repair has, was stopped by the kernel for want of memory beside two
+partial sign-off runs, and neither the ECO's sign-off nor the views have
+run on this layout.
 Each remaining miss stands in `signoff/pending` with its figure and
 cause.
 
