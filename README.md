@@ -91,7 +91,7 @@ Run `rebuild` is the clean build of commits cc2c3a4 to 399d3ff (its record gives
 | outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.401:1, 53.4% in the final layout | rebuild |
 | size, structure, design, equivalence, RTL, crossings | sign-off | pass | rebuild |
 | corners, parasitics, electrical, power | sign-off | pass | rebuild |
-| clock pin slew, port skew | 60 ps at TT; 62.5 ps from the mean | pass; the run failed the group only on the stale pending row for port skew (16 of 17 items), which is now removed | rebuild |
+| clock pin slew, port skew | 60 ps at TT; 62.5 ps from the mean | pass; the run failed the group only on the stale pending row for port skew (16 of 17 items), and a partial run without the row passed 16 of 16 | rebuild |
 | placement, grid, macros, LVS | sign-off | pass (LVS 7 of 7 items, after the closure fix; the first final layout had 25 open nets) | rebuild |
 | routing | no marker, open or short | pass (sign-off, 6 of 6 items) | rebuild |
 | DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | rebuild |
