@@ -318,7 +318,8 @@ Afterwards ``signoff run --only placement,routing --record`` renewed the
 cell area and wire length of ``runs/signoff.csv`` from this layout (both
 groups pass), and the two pending rows were removed.
 A partial run of the clock and IR groups at the commit without those rows
-then gave ``PASS  clocks  16 of 16 items passed``.
+then gave ``PASS  clocks  16 of 16 items passed`` and ``PASS  ir  2 of 2
+items passed``.
 The three failures are the project's own bookkeeping: two pending rows
 for misses that this layout no longer has, and a record file from run
 ``fifth-pass-repair``.

@@ -101,7 +101,7 @@ Run `rebuild` is the clean build of commits cc2c3a4 to 399d3ff (its record gives
 | unknown control outputs after reset | none | none on the RTL or the final netlist | rebuild |
 | scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | rebuild |
 | idle power | at most 15% of workload cells | fail, 15.15%: idle 3.162 mW (cells 1.615, macros 1.547) against 20.865 mW of workload cells, TT, extracted, final netlist; run `sixth-pass` passed with 14.57% | rebuild |
-| static IR drop | at most 2.5% per rail | pass with the bump feed of the integration notes (35 source points a rail): 1.37% on VDD, 1.89% on VSS; the run failed the group only on the stale pending row (2 of 3 items), which is now removed | rebuild |
+| static IR drop | at most 2.5% per rail | pass with the bump feed of the integration notes (35 source points a rail): 1.37% on VDD, 1.89% on VSS; the run failed the group only on the stale pending row (2 of 3 items), and a partial run without the row passed 2 of 2 | rebuild |
 | clock insertion delay, port-register skew | reported (`make clock-report`) | clk 381 to 572 ps at SS and 218 to 357 ps at FF; port registers within 52.0 ps (SS) and 43.3 ps (FF) of the mean; hclk 365 to 516 ps and 197 to 277 ps, AHB-Lite port registers within 72.7 and 42.7 ps | rebuild |
 | setup at the late release's RC | 0 ps after the ECO | -32.4 ps at SS on the frozen layout (20 endpoints), hold +7.6 ps at FF; the ECO's setup stage reached +10.2 ps by 32 swaps and stopped in its route (DRT-1231) | rebuild |
 | | | after the ECO stages on the older layout: +10.0 ps at SS, hold +12.5 ps at FF | eco-trial, on fifth-pass-repair |
