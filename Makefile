@@ -278,9 +278,10 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_VARS_snoop_filter = -D build=$(BUILD_DIR)
 SIGNOFF_VARS_snoop_filter-eco = -D build=$(ECO_DIR) -D frozen=$(BUILD_DIR) -D release=$(LATE_RELEASE)
+# SIGNOFF_ARGS passes more options, such as --record after a change that moves the recorded figures.
 signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_VARS_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS)
 
 # Sign-off of both levels from a clean checkout. Once the frozen level's GDS is written, its sign-off run
 # goes on beside the ECO, and the ECO's own run starts as soon as the ECO's GDS is written, so that the two

@@ -575,8 +575,11 @@ the acknowledge has risen and fallen, so no transfer is received with
 wrong contents.
 After either reset ends, the ``hclk`` side sends the whole configuration to
 ``clk`` again, so the ``clk`` domain always runs what the registers show.
-After ``hresetn`` alone that is ``SCRUB`` off and no injection armed, and an
-injection armed before it is cancelled.
+After ``hresetn`` alone that is ``SCRUB`` off and no injection armed.
+An injection armed before ``hresetn`` may still be written by a row write
+up to 5 ``clk`` cycles after the first ``hclk`` edge at which ``hresetn``
+is sampled low, and by none later.
+Such a write never clears an ``ARM`` set after the reset.
 After ``rst_n`` alone the configuration arrives during the initialisation.
 ECC rows in error that have not started to cross when ``rst_n`` falls are
 discarded, since the reset rewrites the whole table; a record that reaches

@@ -406,6 +406,12 @@ handshake that was in progress.
 A complete four-phase handshake takes at most four synchroniser delays of
 three cycles each, and the longer of them, in ``hclk``, is outside the
 reset of ``clk``: the sender completes it regardless of its own reset.
+The ``hclk`` reset state also reaches ``clk`` through a synchroniser.
+While ``clk`` sees it, an armed injection and an unsent report of its
+completion are dropped, because the sequence bit that the report carries
+may match a new arming after the reset.
+A report already started reaches ``hclk`` within the 8-cycle minimum and is
+discarded there.
 
 Scan
 ----

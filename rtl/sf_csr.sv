@@ -247,6 +247,20 @@ module sf_csr (
 
   assign clk_reset_ended = clk_reset_previous && !clk_reset_synced;
 
+  // hclk domain reset state for the clk side
+  logic bus_reset_level;
+  logic bus_reset_synced;
+
+  always_ff @(posedge hclk) begin
+    bus_reset_level <= bus_reset;
+  end
+
+  sf_sync u_bus_reset_sync (
+    .clk(clk),
+    .d(bus_reset_level),
+    .q(bus_reset_synced)
+  );
+
   // read data
   logic [31:0] log_word;
 
@@ -324,7 +338,7 @@ module sf_csr (
 
   sf_clock_gate u_gate_config (
     .clk(clk),
-    .enable(reset || configuration_valid || inject_done),
+    .enable(reset || configuration_valid || inject_done || bus_reset_synced),
     .test_enable(scan_en),
     .gated_clk(config_clk)
   );
@@ -332,6 +346,8 @@ module sf_csr (
   // An arming already seen is not taken again from a repeated send, so an
   // injection that has been made is not repeated. The first send after
   // reset is taken as it stands, since reset dropped the clk side state.
+  // While hresetn is seen the arming is dropped and no send arms, since the
+  // hclk side has forgotten the sequence that a done report would match.
   always_ff @(posedge config_clk) begin
     if (reset) begin
       config_scrub <= 1'b0;
@@ -344,7 +360,7 @@ module sf_csr (
       inject_double <= 1'b0;
       after_reset <= 1'b1;
     end else begin
-      if (inject_done) begin
+      if (inject_done || bus_reset_synced) begin
         inject_armed <= 1'b0;
       end
       if (configuration_valid) begin
@@ -352,7 +368,7 @@ module sf_csr (
         after_reset <= 1'b0;
         if (!configuration_in.arm) begin
           inject_armed <= 1'b0;
-        end else if (configuration_in.fresh || after_reset) begin
+        end else if ((configuration_in.fresh || after_reset) && !bus_reset_synced) begin
           inject_armed <= 1'b1;
           inject_sequence <= configuration_in.arm_sequence;
           inject_bank <= configuration_in.bank;
@@ -453,7 +469,7 @@ module sf_csr (
 
   sf_clock_gate u_gate_slot (
     .clk(clk),
-    .enable(reset || stage_any || report_start || inject_done),
+    .enable(reset || stage_any || report_start || inject_done || bus_reset_synced),
     .test_enable(scan_en),
     .gated_clk(slot_clk)
   );
@@ -479,7 +495,11 @@ module sf_csr (
       corrected_total <= saturating_total(report_start ? '0 : corrected_total, stage_any ? stage_corrected : '0);
       uncorrectable_total <= saturating_total(report_start ? '0 : uncorrectable_total, stage_any ? stage_uncorrectable : '0);
       dropped_total <= saturating_total(report_start ? '0 : dropped_total, 6'(stage_dropped));
-      if (inject_done) begin
+      // A done report started before hresetn is seen reaches hclk within
+      // its 8-cycle minimum and is dropped there; later ones are not made.
+      if (bus_reset_synced) begin
+        done_pending <= 1'b0;
+      end else if (inject_done) begin
         done_pending <= 1'b1;
         done_sequence <= inject_sequence;
       end else if (report_start) begin
