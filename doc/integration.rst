@@ -132,26 +132,14 @@ and must be checked again.
 
 The grid is designed for a static drop of at most 2.5% of the supply on
 each rail with each macro drawing 3 mW.
-On the grid of run ``fifth-pass-repair`` it did not meet that limit with
-this feed: sign-off gave 11.06% on ``VDD`` and 15.54% on ``VSS`` (run
-``ir-sources``), at the bottom macro of bank 2 for ``VDD`` and of bank 0
-for ``VSS``, and 1.45% and 1.35% more than 25 um from those two columns.
-No ``VDD`` bump lands on the bank 2 column and no ``VSS`` bump on the
-bank 0 column, and the M8 straps over each macro column ended at its outer
-M9 straps of their net, so such a column drew that rail's current down its
-own M9 straps from the north band, about 200 um away.
-
-Since commit 5cff946 the M8 straps over the macros run to the edges of
-their column, so the straps of banks 1 and 2 join at their seam.
-At each column edge that faces a channel, 79 ``VSS`` straps cross the
-halo to the first ``VSS`` strap of the channel (commit 0b4737a), each
-ending over a stack pad of that strap or on a strap via of its own.
-An analysis with the instance powers of the last sign-off power check
-on the placement of run ``clean-pass`` gives 1.03% on ``VDD`` and 1.84%
-on ``VSS`` with 90% of the power placed (run ``grid-drc``), where the
-same analysis gives sign-off's 11.06% on the old grid; the sign-off
-figure on a full layout with this grid is still to come.
-The ``VDD`` straps of the edge columns still meet those of their channel
+Sign-off of run ``closure`` measured 1.28% on ``VDD`` and 1.89% on ``VSS``
+with this feed.
+The M8 straps over the macros run to the edges of their column, so the
+straps of banks 1 and 2 join at their seam.
+At each column edge that faces a channel, 79 ``VSS`` straps cross the halo
+to the first ``VSS`` strap of the channel, each ending over a stack pad of
+that strap or on a strap via of its own.
+The ``VDD`` straps of the edge columns meet those of their channel
 only in the north band, so the bump map must put a ``VDD`` bump over each
 edge column (over bank 0 between x = 2 and 35 um, over bank 3 between
 x = 225 and 259 um) and one over banks 1 and 2; the placement above does.

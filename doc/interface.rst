@@ -98,6 +98,8 @@ code    status              meaning
 Every accepted snoop gets exactly one response.
 Responses to different snoops may come in any order, including two snoops
 of one line.
+``snoop_id`` is returned unchanged and not otherwise used, so two
+outstanding snoops may share one.
 
 Update (L2 fill and eviction)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,6 +197,9 @@ The filter relies on the following behaviour of the L2 controller.
 6. The L2 reports each line that it drops on its own with an evict update
    that names the L2 set and way that held the line.
    It sends no evict for a line dropped by a command.
+7. At ``rst_n`` the L2 drops every line, and each command that it holds
+   counts as carried out then, so its notice, if it sends one, comes before
+   any update of that line after the reset (item 4).
 
 The filter in turn accepts a notice in every cycle outside reset and
 initialisation, without waiting on any other channel.
@@ -260,6 +265,8 @@ When a notice for its line is accepted, every waiter of that line is
 released and looks up again, ahead of new operations in its bank.
 Released waiters of one line are looked up in an order that is not
 defined, and each acts on what the earlier ones have left.
+An operation accepted at the edge that accepts the notice may look up
+before or after the released waiters.
 For example, two invalidating snoops parked behind a ``DOWNGRADE`` of line
 A are released together; the first to look up finds A SHARED, sends
 ``INVALIDATE`` and becomes its owner, and the second parks again behind
@@ -355,7 +362,8 @@ fill over a line with a command outstanding       the fill takes effect; snoops 
 evict over a line in the victim table             no entry is found, nothing changes
 a notice and a snoop parking on its line          the snoop is released at once, even in the same cycle
 two records of one line (owner and victim)        each ends on its own notice; waiters park until both end
-released waiter against a new snoop of the line   the waiter looks up first
+released waiter against a new snoop of the line   the waiter looks up first, unless the snoop was accepted at the
+                                                  edge that accepted the notice: then either may look up first
 pending-snoop queue or victim table full          ``snoop_ready`` or ``update_ready`` falls; see below
 ``response_ready`` or ``command_ready`` low       the filter stalls; notices are still accepted
 ================================================  ==========================================================
@@ -371,6 +379,8 @@ has room.
 Each snoop and each fill takes its entry at acceptance.
 So a snoop that must park, or a fill that must evict, never finds its table
 full.
+A snoop's entry is freed when its response enters the output register, so
+up to 17 snoops can be accepted and unanswered.
 ``notice_ready`` is high in every cycle after initialisation.
 
 The victim table size follows from the L2's command-to-notice time.
@@ -405,6 +415,7 @@ An uncontended snoop (empty pipeline, ready outputs) presents its first
 output, a response or a command, 5 cycles after the edge at which it was
 accepted, so it can be taken at the sixth edge: a latency of 6 cycles
 against the mesh's limit of 7.
+Beyond the uncontended latency no bound is given.
 
 Error correction
 ----------------
@@ -417,7 +428,9 @@ An uncorrectable entry is counted, never matches a snoop, never receives a
 fill and is never chosen as a victim.
 It is written back unchanged whenever its set is written, so it stays
 uncorrectable until the next ``rst_n``.
-An uncorrectable pointer is counted and replaced by 0.
+An uncorrectable pointer is counted and taken as 0 until its set is next
+written.
+``SCRUB`` does not write it back.
 Every write encodes the corrected contents afresh, so a write clears every
 correctable error in the set.
 With ``CTRL.SCRUB`` set, an operation that would not write its set writes
@@ -447,6 +460,7 @@ index has bit j set.
 The pointer's 4 data bits fill positions 3, 5, 6 and 7 of an 8-bit codeword
 built the same way.
 The all-zero codeword is an invalid entry, and a pointer of 0.
+An invalidated entry is written as the all-zero codeword.
 
 The syndrome is ``{p, s[5:0]}``, where ``s`` is the XOR of the indices of
 all set bits in positions 1 to 51 (1 to 7 for the pointer) and ``p`` is the
@@ -488,9 +502,12 @@ set, and the lowest-numbered way in error (12 for the pointer), with its
 syndrome and whether it was uncorrectable.
 Records cross to ``hclk`` one at a time, each carrying the counts gathered
 since the previous one.
-A row in error whose record cannot be held, because an earlier record is
-still waiting to cross or another bank made one in the same cycle, is
-counted in ``ECC_DROPPED`` instead of being logged.
+One record can wait while another crosses.
+A row in error whose record cannot be held, because a record is already
+waiting or another bank made one in the same cycle, is counted in
+``ECC_DROPPED`` instead of being logged.
+When banks make records in the same cycle, the lowest-numbered bank's
+record is kept.
 ``ECC_LOG`` shows the most recent record received.
 Counts reach the registers within 64 ``hclk`` cycles of the read that
 found them.
@@ -500,6 +517,7 @@ Registers
 
 All registers are 32 bits wide and reset by ``hresetn``.
 Addresses not listed read as 0 and ignore writes.
+Bits not listed read as 0 and ignore writes.
 
 ======  =====================  ======  ============================================================
 offset  name                   access  fields
@@ -518,12 +536,13 @@ offset  name                   access  fields
 ======  =====================  ======  ============================================================
 
 RC registers are cleared by a word write of any value.
-A count that arrives in the cycle of the clearing write is added after the
-clear.
+A count that arrives at the ``hclk`` edge that ends the clearing write's
+data phase is added after the clear.
 
 ``INJECT.ARM`` reads as 1 from a write that sets it until the fault has been
 written into a row, when it clears itself and ``STATUS.INJECT_PENDING``
 falls.
+``ARM`` clears within 64 ``hclk`` cycles of that row write.
 A write to ``INJECT`` while ``ARM`` reads 1 is ignored.
 ``WAY`` values 12 to 15 arm nothing: ``ARM`` clears when the next row write
 in the bank is made, and no bit changes.
@@ -558,6 +577,7 @@ takes 256 cycles with the banks in parallel, and then raises the readies.
 The readies rise within 270 ``clk`` cycles of the first edge at which
 ``rst_n`` is sampled high, and the first snoop or update offered then is
 accepted at once.
+The three readies rise at the same edge.
 Operations accepted before the reset are lost without response, and
 notices for commands sent before it are accepted and ignored.
 ``STATUS.READY`` reads 0 from ``rst_n`` until the initialisation has ended,

@@ -152,7 +152,7 @@ Pending unit
 ------------
 
 Every accepted snoop is given a pending-snoop queue entry at acceptance,
-and keeps it until its response has left the block.
+and keeps it until its response enters the output register.
 A response that cannot go straight into the output register waits in that
 entry, and the entries with a response ready are served in turn, so the
 response port can run every cycle without a buffer per bank.
@@ -478,10 +478,10 @@ columns midway between two straps.
 The grid is designed for a static drop of 2.5% per rail with each macro
 taken as 3 mW, accessed every cycle, and the tile feeding it from bumps
 every 50 um per rail.
-An estimate at the typical corner (110 mW) gives a median cell drop of
-1.2%, but up to 8% at rail ends beside the channel edges and 10.8% at the
-worst macro column, so the grid does not yet meet the limit: each macro
-column reaches the channel mesh only along its own M9 straps.
+The M8 straps over each macro column run to the column's edges, and
+``VSS`` straps cross the halo from each column edge that faces a channel,
+so every column joins the channel mesh beside it.
+The drop measured at sign-off is given in :doc:`integration` (Power).
 
 Late kit release
 ----------------
