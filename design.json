@@ -59,7 +59,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=phases",
       "+test=ahb",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=inject_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -524,4 +524,8 @@ phases          ``rst_n`` at minimum length in each of the 32 cycles after a sno
                 ``rst_n`` low
 ahb             AHB-Lite protocol and register behaviour
 backpressure    ``command_ready`` and ``response_ready`` held low
+inject_reset    a fault armed in bank 0, then ``hresetn`` and a bank 0 fill swept over
+                65 ``clk`` edges across its release, and bank 1 armed in the first
+                transfer after it; after an odd and an even number of armings, with
+                and without a count report crossing
 ==============  ======================================================================

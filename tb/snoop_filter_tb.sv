@@ -1118,6 +1118,10 @@ module snoop_filter_tb;
     hclk_rise_ps = now_ps();
   end
 
+  longint hreset_rise_ps = 0;
+
+  always @(posedge hresetn) hreset_rise_ps = now_ps();
+
   // sequencing tasks
   task automatic tick(input int count);
     repeat (count) @(negedge clk);
@@ -1367,7 +1371,7 @@ module snoop_filter_tb;
     htick(18);
   endtask
 
-  task automatic wait_injected();
+  task automatic wait_injected(input string what = "a row write");
     logic [31:0] value;
     int count;
     count = 0;
@@ -1376,7 +1380,7 @@ module snoop_filter_tb;
       reg_read(INJECT_ADDRESS, value);
       count = count + 1;
       if (count > 60) begin
-        fail("INJECT.ARM did not clear after a row write");
+        fail({"INJECT.ARM did not clear after ", what});
         return;
       end
     end
@@ -3502,6 +3506,140 @@ module snoop_filter_tb;
     step_rst_n_hclk_phase(0, 31);
   endtask
 
+  // injection over hresetn
+
+  // single error in way 0 of bank 3 set 200, so that a snoop of the set starts a count report
+  task automatic make_report_row();
+    void'(fill_line(new_line(3, 200), 1'b0));
+    wait_quiet();
+    arm_inject(3, 0, data_position(20), 0, 1'b0);
+    fill_and_settle(new_line(3, 200), 1'b0);
+    wait_injected();
+  endtask
+
+  // ps from the hclk edge that comes edges after the last one to the next clk edge
+  function automatic longint clk_gap(input int edges);
+    longint at;
+    at = hclk_rise_ps + edges * hclk_step_ps;
+    return clk_step_ps - (at - clk_rise_ps) % clk_step_ps;
+  endfunction
+
+  // A fault armed in bank 0 meets hresetn and a bank 0 fill accepted ahead clk edges before the first clk edge after
+  // the release. Whether the old fault is written is left open, but bank 1, armed in the first transfer after the
+  // release, must stay armed until a bank 1 row write takes its fault.
+  task automatic inject_over_hresetn(input int ahead, input int length, input int quarter, input bit report, input bit odd,
+                                     input int point);
+    int lead;
+    longint release_ps;
+    longint gap;
+    int release_edge;
+    int fill_edge;
+    int update;
+    int snoop;
+    int way;
+    int position;
+    int beat;
+    int released;
+    bit held;
+    logic [31:0] armed;
+    logic [31:0] value;
+    logic [31:0] status;
+    string what;
+    way = 1 + point % 11;
+    position = 1 + (point * 7) % 51;
+    armed = inject_value(1, way, position, 0, 1'b0);
+    arm_inject(0, 0, 0, 0, 1'b0);
+
+    // release edge with the next clk edge in the given quarter of a clk cycle after it
+    htick(1);
+    lead = 14;
+    gap = clk_gap(lead + length);
+    while (lead < 200 && (gap <= quarter * clk_step_ps / 4 || gap >= (quarter + 1) * clk_step_ps / 4)) begin
+      lead = lead + 1;
+      gap = clk_gap(lead + length);
+    end
+    if (gap <= quarter * clk_step_ps / 4 || gap >= (quarter + 1) * clk_step_ps / 4)
+      fail($sformatf("bench: hclk period %0d ps never brings a clk edge into quarter %0d after an hclk edge", hclk_step_ps, quarter));
+    release_ps = hclk_rise_ps + (lead + length) * hclk_step_ps;
+    release_edge = cycle + (release_ps - clk_rise_ps) / clk_step_ps + 1;
+    fill_edge = release_edge - ahead;
+    what = $sformatf("bank 0 fill at clk edge %0d from the first after hresetn rises, hresetn %0d cycles, clk edge %0d ps after the release, %0s arming",
+                     -ahead, length, gap, odd ? "odd" : "even");
+    if (report) what = {what, ", count report in flight"};
+
+    // a bank 3 read four edges ahead keeps the report crossing busy when the fill writes its row
+    snoop = -1;
+    fork
+      begin
+        htick(lead);
+        assert_hresetn();
+        release_hresetn(length);
+        released = hcycle + 1;
+        beat = ahb_push(1'b1, NONSEQ, 1'b1, INJECT_ADDRESS, 3'd2, armed, 0, 1'b1);
+        ahb_wait(beat);
+      end
+      begin
+        while (cycle < fill_edge - 6) @(negedge clk);
+        if (report) snoop = push_snoop(absent_line(3, 200), 1'b0, MISS);
+        while (cycle < fill_edge - 2) @(negedge clk);
+        void'(fill_line(new_line(0, point), 1'b0));
+        update = update_tail - 1;
+      end
+    join
+
+    // no row write in bank 1 yet
+    held = 1'b1;
+    while (held && hcycle - released < 48) begin
+      reg_read(INJECT_ADDRESS, value);
+      reg_read(STATUS_ADDRESS, status);
+      if ((value & 32'h000f_ffff) !== armed || status[1] !== 1'b1) begin
+        fail($sformatf("INJECT reads %h and STATUS %h %0d hclk cycles after hresetn rose, written with %h in the first transfer, no row write in bank 1 (%s)",
+                       value, status, hcycle - released, armed, what));
+        held = 1'b0;
+      end
+    end
+    wait_quiet();
+    if (hreset_rise_ps != release_ps) fail($sformatf("bench: hresetn rose at %0d ps, planned for %0d ps", hreset_rise_ps, release_ps));
+    if (update_queue_accept[update % QUEUE] != fill_edge)
+      fail($sformatf("bench: bank 0 fill taken at clk edge %0d, planned for %0d", update_queue_accept[update % QUEUE], fill_edge));
+
+    // the bank 1 fill takes the fault
+    fill_and_settle(new_line(1, point), 1'b0);
+    wait_injected({"the bank 1 fill, ", what});
+
+    // counts from the bank 3 read land within 64 hclk cycles, before the clear
+    if (snoop >= 0) while (cycle - id_answer[snoop] < 66 * 4) tick(1);
+    clear_counters();
+    one_snoop(absent_line(1, point), 1'b0, MISS);
+    wait_log(log_value(1'b0, 1, point, way, 64 + position), what);
+    expect_counts(1, 0, 0, what);
+  endtask
+
+  task automatic run_inject_reset();
+    int point;
+    int step;
+    hclk_period = 5.012;
+    startup();
+    make_report_row();
+
+    // hresetn ahead of each bank 0 arming, so that it is the first since hresetn
+    point = 0;
+    for (step = 0; step <= 64; step++) begin
+      assert_hresetn();
+      release_hresetn(8);
+      htick(18);
+      inject_over_hresetn(48 - step, 8 + step % 3, (step / 2) % 4, step % 2, 1'b1, point);
+      point = point + 1;
+    end
+
+    // each bank 0 arming is now the second since hresetn, after the bank 1 one
+    for (step = 0; step <= 64; step++) begin
+      inject_over_hresetn(48 - step, 8 + step % 3, (step / 2 + 2) % 4, !(step % 2), 1'b0, point);
+      point = point + 1;
+    end
+    $display("injection over hresetn: %0d bank 0 fills from 48 clk edges before to 16 after the release, hclk %0d ps", point, hclk_step_ps);
+  endtask
+
   // ahb
   task automatic run_ahb();
     int beats [0:15];
@@ -3739,6 +3877,7 @@ module snoop_filter_tb;
     else if (test_name == "ecc") run_ecc();
     else if (test_name == "resets") run_resets();
     else if (test_name == "phases") run_phases();
+    else if (test_name == "inject_reset") run_inject_reset();
     else if (test_name == "ahb") run_ahb();
     else if (test_name == "backpressure") run_backpressure();
     else fail({"unknown test ", test_name});
