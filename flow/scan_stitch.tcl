@@ -128,6 +128,14 @@ proc out_and_back {flops input_south} {
   return [list [lindex $ordered 0] [lreverse [lindex $ordered 1]]]
 }
 
+# A synchroniser's first stage must drive nothing but its second, so it ends neither a chain nor the hclk
+# run ahead of the lockup latch. The last other flop takes its place.
+proc end_off_first_stages {chain first_stages} {
+  set last [llength $chain]
+  while {[lindex $chain [incr last -1]] in $first_stages} {}
+  return [concat [lreplace $chain $last $last] [lrange $chain $last $last]]
+}
+
 # balanced lengths, with the hclk flops and a lockup latch heading the last chain
 set clk_flops [lsort -real -index 1 [dict get $flops clk]]
 set hclk_flops [dict get $flops hclk]
@@ -161,7 +169,7 @@ foreach entry [lsort -real -decreasing -index 1 $by_port] {
   incr start $length
   incr rank
   if {$k == $scan_chains - 1} {
-    set hclk_chain [concat {*}[out_and_back $hclk_flops $input_south]]
+    set hclk_chain [end_off_first_stages [concat {*}[out_and_back $hclk_flops $input_south]] $first_stages]
     set last_hclk [lindex $hclk_chain end]
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master$vt_suffix] scan_lockup]
     $latch setLocation {*}[$last_hclk getLocation]
@@ -170,10 +178,7 @@ foreach entry [lsort -real -decreasing -index 1 $by_port] {
     set chain [concat $hclk_chain [list $latch] $chain]
   }
 
-  # no chain ends on a synchroniser's first stage
-  set last [llength $chain]
-  while {[lindex $chain [incr last -1]] in $first_stages} {}
-  lset chains $k [concat [lreplace $chain $last $last] [lrange $chain $last $last]]
+  lset chains $k [end_off_first_stages $chain $first_stages]
 }
 
 # stitch, with an inverter at the end of every chain that has an odd number of flops
