@@ -132,8 +132,8 @@ and must be checked again.
 
 The grid is designed for a static drop of at most 2.5% of the supply on
 each rail with each macro drawing 3 mW.
-Sign-off of run ``closure`` measured 1.28% on ``VDD`` and 1.89% on ``VSS``
-with this feed.
+Sign-off of run ``rebuild-csr`` measured 1.25% on ``VDD`` and 1.89% on
+``VSS`` with this feed.
 The M8 straps over the macros run to the edges of their column, so the
 straps of banks 1 and 2 join at their seam.
 At each column edge that faces a channel, 79 ``VSS`` straps cross the halo

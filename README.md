@@ -12,47 +12,49 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`,
 `doc/interface.rst` (ports, registers and behaviour) and
 `doc/design_review.rst`.
 
-![final layout](runs/pictures/2026-12-28-closure-final.png)
+![final layout](runs/pictures/2026-12-29-rebuild-csr-final.png)
 
-The picture is the frozen level's final layout of run `closure`: the
+The picture is the frozen level's final layout of run `rebuild-csr`: the
 macro columns at the west and east edges and back to back in the centre,
 the two logic channels between them, and the north band.
-That run built both levels from a fresh clone with an empty build folder
-by one `make signoff` at 12 threads a stage: the frozen level took
-3 h 19 min to its GDS, with every stage from the clock tree on at commit
-28362de (run `closure`, which names the commit of each stage).
+That run built both levels at commit 534f524 (RTL, flow and checks; the
+documents and bench run `inject_reset` of commits a1540ed and 181c361
+were pulled in during the route) from a fresh clone with an empty build
+folder by one `make signoff SIGNOFF_ARGS=--record`, at 12 threads a stage.
 
 The design is **not signed off**.
-`signoff run signoff/snoop_filter.toml` on the frozen level gave
-SIGNOFF FAIL with 28 groups passed and one failed: the clock group, on
-its one item of port skew at SS in functional mode (83.7 ps against
-62.5 ps, 143 of 2,861 port registers over; 56.3 ps at TT and 41.1 ps at
-FF pass). Slack (36 of 36 items), electrical, LVS, DRC, routing, static
-IR drop (1.28% on VDD, 1.89% on VSS with the bump feed), power, the
-gate-level bench, mutants, coverage, equivalence and the record pass.
-The port-skew miss now stands in `signoff/pending`, with its cause.
-The project's own checks of the frozen level pass: idle power 14.46%
-against 15% (idle 3.004 mW, of which the SRAMs' leakage is 1.547 mW,
-against 20.775 mW of workload cells), scan shift (2,061 bits through
-eight chains), no unknown output after reset, SLVT share 0.00%, and the
-routed floorplan; and those of the ECO build pass too (no banned
-cell, idle power 14.26% with the release's files, SLVT share 0.01%, scan
-shift and unknown outputs). `signoff run signoff/snoop_filter-eco.toml` on the ECO build gave
-SIGNOFF FAIL with 28 groups passed and two failed: the same port skew
-(84.3 ps at SS, 139 registers over) and the record, since
-`runs/signoff.csv` has no row for `snoop_filter-eco` yet (a full run
-with `--record` writes it). Its slack passes at the release's RC
-(setup +10.5 ps at SS; hold +10.7 ps at SS, +13.9 at TT, +1.2 at FF),
-and so do LVS, DRC, IR drop (1.32% on VDD, 1.90% on VSS), the frozen
-items and the rest. Release 1.0 is not made.
-Each remaining miss is listed under Open.
+Both levels gave SIGNOFF FAIL on one real miss, the crossings item
+`synchroniser/u_csr.clk_ready_level`: the scan stitch ended the `hclk`
+run of chain 7 on the ready synchroniser's first stage, which then also
+drove the lockup latch.
+Commit 0b11aa9 fixes the stitch (seen at placement); no layout has been
+built with it, and the item stands in `signoff/pending`.
+The frozen level's clock group also failed, only because its port-skew
+row in `signoff/pending` had nothing left under it; that row is removed.
+Every other group passed on both levels: slack (frozen: setup +14.9 ps
+at SS, hold +9.7 ps at SS and +4.8 ps at FF; ECO at the release's RC:
+setup +10.5 ps, hold +5.6 ps at FF), port skew (30.5 ps at SS against
+62.5), clock slew, electrical, LVS, DRC, routing, IR drop (1.25% on VDD,
+1.89% on VSS), power, the gate-level bench, mutants, coverage,
+equivalence and the ECO's frozen items.
+The project's own checks pass on both levels: idle power 14.67% frozen
+and 14.49% for the ECO, scan shift of 2,058 bits, no unknown output,
+SLVT share 0.12% and 0.13%, no banned cell in the ECO.
+The run recorded both levels in `runs/signoff.csv`.
+Release 1.0 is not made.
+The table below still gives run `closure` where it names that run.
 
 ## RTL freeze
 
-The RTL is frozen at commit b7ac170; no file under `rtl/` has changed
-since.
-None of the runs on it asked for an RTL change: the remaining misses are
-in the clock tree and in routing.
+The RTL was frozen at commit b7ac170, and has changed once since, at
+commit 534f524, for a fault found after layout.
+A done report of an ECC injection made before `hresetn` could clear an
+`INJECT.ARM` set after it, so the new fault was never written.
+The clk side now drops its arming and any unsent done report while it
+sees `hresetn` through a synchroniser (Specification, Reset).
+Bench run `inject_reset` fails on the old CSR at 15 of its 130 points
+and passes on the new one.
+The figures below were measured at freeze.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 | measured at freeze | value |
@@ -107,30 +109,13 @@ as its GDS was written.
 
 ## Open
 
-- Not signed off (run `closure`, below). Both levels miss the port-skew
-  limit at SS; the ECO level also fails its record, since
-  `runs/signoff.csv` has no row for it until a full run with `--record`.
-  Release 1.0 is not made.
-- Port skew at SS: the `clk` port registers lie up to 83.7 ps from the
-  mean of all `clk` registers on the final layout of run `closure`
-  (own extraction, `make clock-report`), against 62.5 ps; run `rebuild`
-  had 52.0 ps. The 143 registers over the limit are all late and all
-  behind three gates of the north band (`bank_update` behind
-  `u_ingress.g_bank[2]` and `g_bank[3]`
-  `.g_update_position[0].u_gate`, and bank 3's snoop head). The tree
-  stage's port-skew loop read the latest of them at +29.7 ps and changed
-  nothing, where a fresh session on the same database reads +76.0 ps.
-  The cause is the tree session's timer: at the state after the first
-  slew pass, 69 of its 2,560 buffers and gates read a slew up to 154 ps
-  away from a fresh session's on the same database, and estimating every
-  net's parasitics again does not change that (run `idle-tree`, Stale
-  timing in the tree session). The slew pass, the balance and the
-  port-skew loop all judge on that timer. The tree stage now tells the
-  timer that the network changed before every estimate, which makes its
-  readings equal a fresh session's; in a trial of the stage the port
-  registers then read -30.0 to +30.3 ps at SS in a fresh session (run
-  `idle-tree`), but no routed build has that tree yet, and the stage took
-  3,379 s against 2,106 s. The tree and every later stage must run again.
+- Not signed off (run `rebuild-csr`): the crossings item of both levels,
+  from the scan stitch order, fixed in the flow at commit 0b11aa9 and not
+  yet rebuilt. The port skew of run `closure` passes in run `rebuild-csr`
+  (30.5 ps at SS), with the tree stage's timer fix.
+- The repair's three route sessions in run `rebuild-csr` stopped on
+  DRT-1231 on untouched pins, and the last session routed every net
+  again (2,417 s).
 - The repair's reroute moved hold at FF by -18.3 ps (20 ps margin,
   +1.7 ps left by the flow's extraction, +1.9 ps at sign-off). The
   cause of the drift is not known (run `rebuild`: -13.5 ps).
@@ -142,9 +127,11 @@ as its GDS was written.
   and the final stage takes them out and draws 316 VSS joins that pass
   the deck. The joins belong in the grid stage, which would make every
   later stage run again.
-- One mutant of the handshake's power-up flush survives the mutants run
-  on commit b8f72cf: it can't be seen at the ports (the acknowledge clears
-  a request that powers up high while `hresetn` is still low).
+- One mutant survives the mutants run on commit 181c361: bit 11 of the
+  report crossing's flush counter stuck at 0, so that a request that
+  powers up high is never flushed. It can't be seen at the ports, because
+  `hclk` runs while `hresetn` is low at power-up and the acknowledge then
+  clears the request, whose transfer the `hclk` side drops in reset.
   The mutant that shortens the report crossing's flush to four `clk`
   cycles is caught by bench run `phases`, which places an `hclk` edge just
   before the edge that first samples `rst_n` low.
