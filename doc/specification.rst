@@ -420,6 +420,9 @@ The design has full scan with eight chains, balanced by length and
 stitched by placement.
 The ``hclk`` flip-flops sit at the head of one chain, followed by a lockup
 latch and ``clk`` flip-flops.
+No chain, and no ``hclk`` run ahead of the lockup latch, ends on the first
+stage of a synchroniser, so that such a stage never drives a scan output
+or the lockup latch.
 Clock-gate test enables are driven by ``scan_en``.
 The flow leaves ``scan_en`` free of case analysis, so that placement
 buffers its net (14,870 scan-enable pins); the scan-input paths are timed
