@@ -52,12 +52,13 @@ AHB-Lite (163)                                     hclk   364 to 508 ps  80 ps  
 
 The mean register arrival of ``clk`` is 459 ps at SS and 276 ps at FF, and
 that of ``hclk`` 466 ps and 256 ps.
-At SS, ``clk`` port registers lie up to 84 ps from the mean, over the
-block's 62.5 ps limit: the 143 registers over it are all late, behind the
-clock gates of ``bank_update`` and of bank 3's snoop head in the north
-band, and the limit is not met on this layout (README, Open).
-At FF no ``clk`` port register lies more than 41 ps from the mean, and
-no ``hclk`` one more than 74 ps at SS or 43 ps at FF.
+The table is from run ``closure``, whose tree left ``clk`` port registers
+up to 84 ps from the mean at SS; ``make clock-report`` has not been run on
+the delivered layout.
+Sign-off of run ``rebuild-stitch`` measured the delivered ECO build's
+``clk`` port registers within 26.0 ps of the mean at SS, 22.2 ps at TT
+and 23.4 ps at FF (limit 62.5 ps), and its ``hclk`` ones within 72.7 ps
+at SS (limit 250 ps).
 Both modes give the same figures except for the scan ports, whose chain
 ends count as port registers only in shift mode.
 A tile that times the AHB-Lite ports against the ``hclk`` pin must allow
@@ -132,8 +133,8 @@ and must be checked again.
 
 The grid is designed for a static drop of at most 2.5% of the supply on
 each rail with each macro drawing 3 mW.
-Sign-off of run ``rebuild-csr`` measured 1.25% on ``VDD`` and 1.89% on
-``VSS`` with this feed.
+Sign-off of run ``rebuild-stitch`` measured 1.27% on ``VDD`` and 1.89% on
+``VSS`` with this feed for the ECO build.
 The M8 straps over the macros run to the edges of their column, so the
 straps of banks 1 and 2 join at their seam.
 At each column edge that faces a channel, 79 ``VSS`` straps cross the halo

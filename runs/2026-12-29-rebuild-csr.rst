@@ -51,9 +51,9 @@ balance buffers behind gates    198 in 71 chains     265 in 147 chains
 free buffer steps kept          106                  17
 port registers, tree session    -14.1 to +21.7 ps    +29.7 ps latest
                                 at SS                at SS
-global route, before repair     -86.6 / -76.3 ps     -61.9 / -57.6 ps
+global route, before repair     -52.4 / -86.6 ps     -61.9 / -57.6 ps
   (setup / hold WNS)
-global route, after repair      -10.5 / -35.4 ps     +21.9 / -15.0 ps
+global route, after repair      -10.5 / -35.1 ps     +21.9 / -15.0 ps
 hold buffers (route, repair)    2,990 and 781        1,173 and 1,122
 after the reroute (extracted)   +14.7 setup,         +16.1 setup,
                                 +8.8 SS hold,        +6.5 SS hold,
@@ -64,7 +64,7 @@ closure swaps                   0                    0
 With the timer fix the tree stage read the port registers as a fresh
 session does, and sign-off then measured them within 30.5 ps of the
 mean at SS, against 83.7 ps in run ``closure``.
-The route stage started from more setup and hold misses than in run
+The route stage started from a worse hold miss than in run
 ``closure`` and inserted more hold buffers, and the final layout has
 114,351 placed cells against 111,178.
 

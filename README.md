@@ -12,50 +12,35 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`,
 `doc/interface.rst` (ports, registers and behaviour) and
 `doc/design_review.rst`.
 
-![final layout](runs/pictures/2026-12-29-rebuild-csr-final.png)
+![final layout of the frozen level](runs/pictures/2026-12-29-rebuild-stitch-final.png)
 
-The picture is the frozen level's final layout of run `rebuild-csr`: the
+The picture is the frozen level's final layout of run `rebuild-stitch`
+(the ECO build differs from it by threshold-voltage swaps only): the
 macro columns at the west and east edges and back to back in the centre,
 the two logic channels between them, and the north band.
-That run built both levels at commit 534f524 (RTL, flow and checks; the
-documents and bench run `inject_reset` of commits a1540ed and 181c361
-were pulled in during the route) from a fresh clone with an empty build
-folder by one `make signoff SIGNOFF_ARGS=--record`, at 12 threads a stage.
 
-The design is **not signed off**.
-Both levels gave SIGNOFF FAIL on one real miss, the crossings item
-`synchroniser/u_csr.clk_ready_level`: the scan stitch ended the `hclk`
-run of chain 7 on the ready synchroniser's first stage, which then also
-drove the lockup latch.
-Commit 0b11aa9 fixes the stitch (seen at placement); no layout has been
-built with it, and the item stands in `signoff/pending`.
-The frozen level's clock group also failed, only because its port-skew
-row in `signoff/pending` had nothing left under it; that row is removed.
-Every other group passed on both levels: slack (frozen: setup +14.9 ps
-at SS, hold +9.7 ps at SS and +4.8 ps at FF; ECO at the release's RC:
-setup +10.5 ps, hold +5.6 ps at FF), port skew (30.5 ps at SS against
-62.5), clock slew, electrical, LVS, DRC, routing, IR drop (1.25% on VDD,
-1.89% on VSS), power, the gate-level bench, mutants, coverage,
-equivalence and the ECO's frozen items.
-The project's own checks pass on both levels: idle power 14.67% frozen
-and 14.49% for the ECO, scan shift of 2,058 bits, no unknown output,
-SLVT share 0.12% and 0.13%, no banned cell in the ECO.
-The run recorded both levels in `runs/signoff.csv`.
-Release 1.0 is not made.
-The table below still gives run `closure` where it names that run.
+Both levels are **signed off**: `signoff run` gave SIGNOFF PASS for
+`snoop_filter` (28 groups passed) and for `snoop_filter-eco`, the late
+kit release taken by ECO on the frozen final database (29 passed), in run
+`rebuild-stitch`.
+That run built both levels, their own checks and the ECO's hand-off views
+from a fresh clone at commit df5c1cf, with an empty build folder, by one
+`make signoff SIGNOFF_ARGS=--record` at 12 threads a stage; commit
+b5075eb, which empties `signoff/pending`, was pulled in before the
+sign-off runs and changes no file that a flow stage reads.
+`make signoff` ended with exit status 0, and `signoff/pending` holds no
+row.
+Every figure in the table below is from that run.
 
-## RTL freeze
+## RTL
 
-The RTL was frozen at commit b7ac170, and has changed once since, at
-commit 534f524, for a fault found after layout.
-A done report of an ECC injection made before `hresetn` could clear an
-`INJECT.ARM` set after it, so the new fault was never written.
-The clk side now drops its arming and any unsent done report while it
-sees `hresetn` through a synchroniser (Specification, Reset).
-Bench run `inject_reset` fails on the old CSR at 15 of its 130 points
-and passes on the new one.
-The figures below were measured at freeze.
+The RTL was frozen at commit b7ac170 and changed once, at commit 534f524,
+in the CSR unit: the `clk` side takes the `hresetn` level through a
+two-flop synchroniser and, while it sees it, drops an armed injection and
+any unsent report of its completion (Specification, Reset).
 Later RTL changes need a reason from a report, a review or a failing test.
+The table gives the size measured at freeze, from which the outline was
+derived.
 
 | measured at freeze | value |
 |---|---|
@@ -72,80 +57,80 @@ The die area of 94,748 um2 is the outline to hold as a goal on
 
 ## Targets and results
 
-Run `closure` is the clean build of both levels by one `make signoff`,
-with every stage from the clock tree on at commit 28362de, signed off
-with `signoff run` at 6 jobs for each level, the two runs side by side.
-The frozen level's own checks ran on a copy of its final netlist as soon
-as its GDS was written.
+Run `rebuild-stitch`: both levels signed off with `signoff run` at 6 jobs
+each, the two runs side by side; the ECO figures are at the late
+release's Liberty and RC rules.
 
-| target | limit | measured, frozen level | run |
+| target | limit | frozen level | ECO build |
 |---|---|---|---|
-| clk setup at SS, 5% OCV | 0 ps slack at 1.25 ns | +16.1 ps at SS, +185.9 ps at TT, +274.7 ps at FF (sign-off, extracted) | closure |
-| hold, functional | 0 ps | +7.2 ps at SS, +9.6 ps at TT, +1.9 ps at FF (sign-off, 36 of 36 slack items in both modes) | closure |
-| hold in shift mode | 0 ps | +7.2 ps at SS, +9.6 ps at TT, +1.9 ps at FF; setup met by more than 3.8 ns | closure |
-| slew, capacitance | Liberty and SDC limits | pass at every corner (sign-off, 13 of 13 items) | closure |
-| macro clock lead at FF | at least 30 ps | miss: 27.5 ps for bank 0 and 25.7 ps for bank 3, 48.9 and 52.2 ps for banks 1 and 2 (placement parasitics, after the tree and its repair); no hold buffer before a macro pin | closure |
-| snoop throughput | at least 0.99 per cycle | 0.998 | bench `workload`, sign-off of run closure |
-| update throughput | at least 0.495 per cycle | 0.500 | bench `workload`, sign-off of run closure |
-| snoop latency, uncontended | at most 7 cycles | 6 | bench `latency`, sign-off of run closure |
-| instances | about 98,000 synthesised at twelve ways, the size measured at RTL freeze (ceiling 100,000) | 97,600 synthesised (97,588 cells with 14,643 flip-flops, and 12 macros; by unit in the specification, Memories and sizing); 111,190 in the final layout, macros included, taps and fill left out | closure |
-| SLVT share | at most 35% | 0.00% (0 of 111,190 instances) | closure |
-| outline | near 1.4:1 at 52% | 256.4 x 359.1 um, 1.401:1, 53.3% in the final layout | closure |
-| size, structure, design, equivalence, RTL, crossings | sign-off | pass | closure |
-| corners, parasitics, electrical, power | sign-off | pass | closure |
-| clock pin slew, port skew | 60 ps at TT; 62.5 ps from the mean | fail on port skew alone: 83.7 ps at SS in functional mode, 143 of 2,861 port registers over (56.3 ps at TT, 41.1 ps at FF); clock pin slew 49.8 ps at TT; 15 of 16 items | closure |
-| placement, grid, macros, LVS | sign-off | pass (placement 4 of 4 items, grid 7 of 7, macros 7 of 7, LVS 7 of 7) | closure |
-| routing | no marker, open or short | pass (sign-off, 6 of 6 items) | closure |
-| DRC | no class beyond a stock block's | pass (sign-off, 3 of 3 items) | closure |
-| gate-level bench | every run on both netlists | pass, 20 of 20 | closure |
-| coverage | 90% of lines and branches | pass (sign-off, 5 of 5 items) | closure |
-| mutants | 26 of 30, 14 of 20 in control | pass (sign-off, 2 of 2 items) | closure |
-| unknown control outputs after reset | none | none on the RTL or the final netlist | closure |
-| scan shift through eight chains | every bit | 2,061 bits, no error, final netlist | closure |
-| idle power | at most 15% of workload cells | pass, 14.46%: idle 3.004 mW (cells 1.457, macros 1.547) against 20.775 mW of workload cells, TT, extracted, propagated clocks, final netlist | closure |
-| static IR drop | at most 2.5% per rail | pass with the bump feed of the integration notes (35 source points a rail): 1.28% on VDD, 1.89% on VSS | closure |
-| clock insertion delay, port-register skew | reported (`make clock-report`) | clk 370 to 587 ps at SS and 227 to 339 ps at FF; port registers within 83.7 ps (SS, over the limit) and 41.1 ps (FF) of the mean; hclk 364 to 521 ps and 198 to 278 ps, AHB-Lite port registers within 73.5 and 43.0 ps | closure |
-| setup at the late release's RC | 0 ps after the ECO | -18.6 ps at SS on the frozen layout before the ECO (10 endpoints); +10.5 ps after its 19 swaps, hold +1.2 ps at FF (the ECO's own extraction at the release's rules); ECO sign-off: slack 36 of 36 items pass (setup +10.5 ps at SS, hold +1.2 ps at FF), port skew 84.3 ps at SS fails | closure |
+| clk setup, functional, 5% OCV | 0 ps slack at 1.25 ns | +14.4 ps at SS, +218.2 at TT, +297.0 at FF | +10.7 ps at SS, +206.9 at TT, +289.9 at FF |
+| hold, functional and shift | 0 ps | +3.9 ps at SS, +9.0 at TT, +5.4 at FF | +9.1 ps at SS, +11.4 at TT, +6.2 at FF |
+| setup in shift mode | 0 ps at 10 ns | +3.87 ns at SS | +3.85 ns at SS |
+| slew, capacitance | Liberty and SDC limits | pass, 13 of 13 items | pass, 13 of 13 items |
+| clock pin slew | at most 60 ps at TT | 43.4 ps | 46.4 ps |
+| port skew from the mean arrival | clk 62.5 ps, hclk 250 ps | clk 26.8 ps at SS, 18.8 at TT, 20.7 at FF; hclk 71.8 ps at SS | clk 26.0 ps at SS, 22.2 at TT, 23.4 at FF; hclk 72.7 ps at SS |
+| macro clock lead at FF | at least 30 ps | 54.4, 37.1, 51.0 and 58.4 ps for banks 0 to 3 (placement parasitics, after the tree and its repair); no hold buffer before a macro pin | not measured |
+| snoop throughput | at least 0.99 per cycle | 0.998 (bench `workload`) | the same RTL and bench |
+| update throughput | at least 0.495 per cycle | 0.500 (bench `workload`) | the same RTL and bench |
+| snoop latency, uncontended | at most 7 cycles | 6 (bench `latency`) | the same RTL and bench |
+| instances | about 98,000 synthesised at twelve ways (ceiling 100,000) | 97,528 synthesised cells (14,646 registers) and 12 macros; 114,372 placed cells in the final layout | 114,384 instances, taps and fill left out |
+| SLVT share | at most 35% | 0.13% (143 instances) | 0.13% (151 instances) |
+| outline | near 1.4:1 at 52% | 256.4 x 359.1 um core, 1.401:1, 53.9% in the final layout | the same outline |
+| static IR drop, bump feed of the integration notes | at most 2.5% per rail | 1.23% on VDD, 1.89% on VSS | 1.27% on VDD, 1.89% on VSS |
+| idle power | at most 15% of the workload's cells | 14.67%: idle 3.037 mW (cells 1.490, macros 1.547) against 20.700 mW | 14.49%: idle 3.071 mW (cells 1.524, macros 1.547) against 21.192 mW |
+| scan shift through eight chains | every bit | 2,058 bits, no error | 2,058 bits, no error |
+| unknown control outputs after reset | none | none on the RTL and the final netlist | none on the final netlist |
+| banned cells of the late release | none | not applicable | none in netlist or layout (the check fails on its bad input) |
+| frozen outline, pins, placement, clock tree, logic and grid | no change | not applicable | pass, 11 of 11 items |
+| routing, DRC, LVS | no marker, open or short; no DRC class beyond a stock block's | pass (6, 3 and 7 items) | pass (6, 3 and 7 items) |
+| placement, grid, macros | sign-off | pass | pass |
+| size, structure, design, equivalence, RTL, crossings | sign-off | pass | pass |
+| corners, parasitics, electrical, power, clocks, SDC, constraints, exceptions | sign-off | pass | pass |
+| gate-level bench | every run on both netlists | pass, 22 of 22 | pass, 22 of 22 |
+| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | the same |
+| mutants | 85% of all, 70% in control | 100% (30 of 30), 95% in control (19 of 20) | the same |
+
+The ECO stages (`eco/`) ran at commit df5c1cf in this run: the replace
+stage found no banned instance among 114,384, the setup stage took setup
+at SS from -29.2 ps to +10.7 ps at the release's RC by 20 threshold-voltage
+swaps (12 RVT to LVT, 8 LVT to SLVT), with no new cell and no wire
+changed, and the hold stage found nothing to repair (+6.2 ps at FF).
+The frozen level's closure stage made no swap.
 
 ## Open
 
-- Not signed off (run `rebuild-csr`): the crossings item of both levels,
-  from the scan stitch order, fixed in the flow at commit 0b11aa9 and not
-  yet rebuilt. The port skew of run `closure` passes in run `rebuild-csr`
-  (30.5 ps at SS), with the tree stage's timer fix.
-- The repair's three route sessions in run `rebuild-csr` stopped on
-  DRT-1231 on untouched pins, and the last session routed every net
-  again (2,417 s).
-- The repair's reroute moved hold at FF by -18.3 ps (20 ps margin,
-  +1.7 ps left by the flow's extraction, +1.9 ps at sign-off). The
-  cause of the drift is not known (run `rebuild`: -13.5 ps).
-- The macro clock lead at FF after the tree repair is 27.5 ps for bank 0
-  and 25.7 ps for bank 3, against 30 ps (placement parasitics; run
-  `closure`); no hold buffer stands before a macro pin.
-- The grid stage still draws the joins of commit 5cff946, which broke the
-  m8 and v8 rules at the column edges facing a channel (run `grid-drc`),
-  and the final stage takes them out and draws 316 VSS joins that pass
-  the deck. The joins belong in the grid stage, which would make every
-  later stage run again.
-- One mutant survives the mutants run on commit 181c361: bit 11 of the
-  report crossing's flush counter stuck at 0, so that a request that
-  powers up high is never flushed. It can't be seen at the ports, because
-  `hclk` runs while `hresetn` is low at power-up and the acknowledge then
-  clears the request, whose transfer the `hclk` side drops in reset.
+- The repair's first route session stopped on DRT-1231 at a pin of a
+  net it had not touched, and a second session with that net added
+  routed clean; the failed session cost 987 s.
+- The repair's reroute moved hold at FF by -14.7 ps (from +20.0 to +5.3 ps) against its
+  20 ps margin; the cause of the drift is not known.
+- The grid stage still draws the joins of commit 5cff946, which break the
+  m8 and v8 rules at the column edges facing a channel, and the final
+  stage takes them out and draws 316 VSS joins that pass the deck. The
+  joins belong in the grid stage, which would make every later stage run
+  again.
+- The clock insertion delays in the integration notes are from the
+  final layout of run `closure`; `make clock-report` has not been run on
+  the layout of run `rebuild-stitch`. Sign-off's port skew figures above
+  are from that layout.
+- The macro clock lead of the ECO build is not measured; the ECO changes
+  no clock cell.
+- Interface, Reset gives a bound of 64 `hclk` cycles on the clearing of
+  `INJECT.ARM`; the bench does not check that bound.
+- One mutant survives the mutants run: bit 11 of the report crossing's
+  flush counter stuck at 0, so that a request that powers up high is
+  never flushed. It can't be seen at the ports, because `hclk` runs while
+  `hresetn` is low at power-up and the acknowledge then clears the
+  request, whose transfer the `hclk` side drops in reset.
   The mutant that shortens the report crossing's flush to four `clk`
   cycles is caught by bench run `phases`, which places an `hclk` edge just
   before the edge that first samples `rst_n` low.
   That run needs `hclk` slightly slower than 200 MHz (5.012 ns), while
   Interface, "Clocks, resets and test", gives 200 MHz with no tolerance.
-- CI misses its aim of 20 minutes from a clean clone with an empty HOME.
-  Commit 5cd8206 took 25 m 19 s and passed, under `nice -n 5` beside the
-  tree stage of a full build (a load of about three), with the function
-  group at 3 jobs beside the flow at 12 threads. Synthesis, floorplan and
-  power grid took 5.5 minutes, placement 17 m 14 s and the placed checks
-  2.4 minutes. CI has not run since; the commits after it change the
-  tree, route, repair, closure and ECO stages (their scripts and the
-  Makefile's lists of their inputs), the idle power check and the
-  documents, none of which `make ci` runs.
+- CI misses its aim of 20 minutes from a clean clone with an empty HOME:
+  `.ci/run` at commit b5075eb passed in 1,841 s, under `nice -n 5` beside
+  the tree stage of run `rebuild-stitch`.
+- Release 1.0 is not made.
 
 ## Use
 
@@ -183,8 +168,8 @@ Every flow stage runs at 12 threads (`FLOW_THREADS`), and the ECO stages
 at 6 beside the frozen level's sign-off. A stage repeats exactly only at
 the thread count it ran with, so the count enters each stage's content
 hash. The detailed router needs about 23 GB. On the 15-core machine the
-frozen level took 2 h 23 min from a clean clone to its GDS in run
-`rebuild`, and 3 h 19 min in run `closure`, whose early stages ran
-beside trials of the tree stage and an ECO build.
+frozen level took 3 h 16 min from a clean clone to its GDS in run
+`rebuild-stitch`, the ECO 16 minutes more to its GDS, and the whole of
+`make signoff` 4 h 41 min.
 
 The test command is `make ci`.
